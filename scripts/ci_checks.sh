@@ -38,15 +38,22 @@ verdict() {
 
 mkdir -p build/ci
 
-# Function at both levels, beside the partition's flow
-step "function sorotin_cse" verdict build/ci/function_top.log \
-  signoff run signoff/sorotin_cse.toml --only lock,design,bench,mutants -j $jobs --out build/ci/function_top
+# Function at both levels, side by side
+# Coverage joins the bench and mutants from RTL freeze on.
+function_checks="lock,design,bench,coverage,mutants"
+verdict build/ci/function_top.log \
+  signoff run signoff/sorotin_cse.toml --only $function_checks -j $jobs --out build/ci/function_top > /dev/null &
+top_pid=$!
 step "function cse_agent" verdict build/ci/function_agent.log \
-  signoff run signoff/cse_agent.toml --only lock,design,bench,mutants -j $jobs --out build/ci/function_agent
+  signoff run signoff/cse_agent.toml --only $function_checks -j $jobs --out build/ci/function_agent
 
 # Partition through global placement, with its flow checks
 step "cse_agent placement" make agent-place NUM_CORES=$jobs
 step "cse_agent floorplan check" make agent-check NUM_CORES=$jobs
+
+# Top level's function checks
+step "function sorotin_cse" wait $top_pid
+cat build/ci/function_top.log
 step "four-state reset check" python3 scripts/xcheck.py
 
 # Constraints and taps before routing, at every level
