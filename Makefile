@@ -56,21 +56,35 @@ agent-check: agent-place
 agent-route:
 	$(ORFS_AGENT) $(AGENT_RES)/6_final.gds
 
+# The flow decides whether the routed partition is up to date. The ECO follows
+# its database, since the flow merges the GDS again on every call.
+$(AGENT_RES)/6_final.odb $(AGENT_RES)/6_final.gds: agent-route ;
+
 # Hold ECO on the routed partition, a flow variant of its own
 AGENT_ECO_RES := $(AGENT_WORK)/results/asap7/cse_agent/eco
 
-agent-eco: agent-route
+agent-eco: $(AGENT_ECO_RES)/6_final.gds
+
+$(AGENT_ECO_RES)/6_final.gds: $(AGENT_RES)/6_final.odb flow/cse_agent/eco.tcl
 	$(ORFS_AGENT) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT)/flow/cse_agent/eco.tcl RUN_LOG_NAME_STEM=6_eco
 	$(ORFS_AGENT) FLOW_VARIANT=eco do-6_report do-gds
 
-agent-views: agent-eco
-	AGENT_VARIANT=eco bash scripts/agent_views.sh
+# Variant that the views and the final checks read
+AGENT_VARIANT ?= eco
+AGENT_FINAL   := $(AGENT_WORK)/results/asap7/cse_agent/$(AGENT_VARIANT)
 
-agent-final-check: agent-route
-	$(PYTHON) scripts/check_floorplan.py --odb $(AGENT_RES)/5_2_route.odb --config flow/cse_agent/config.mk
-	$(PYTHON) scripts/slvt_share.py $(AGENT_RES)/6_final.v
-	$(PYTHON) scripts/agent_clock_skew.py
-	$(PYTHON) scripts/scan_shift_sim.py
+agent-views: $(AGENT_WORK)/views/cse_agent_slow.lib
+
+$(AGENT_WORK)/views/cse_agent_slow.lib: $(AGENT_FINAL)/6_final.gds
+	AGENT_VARIANT=$(AGENT_VARIANT) NUM_CORES=$(NUM_CORES) bash scripts/agent_views.sh
+
+agent-final-check: $(AGENT_FINAL)/6_final.gds
+	status=0; \
+	$(PYTHON) scripts/check_floorplan.py --routed --odb $(AGENT_FINAL)/6_final.odb --config flow/cse_agent/config.mk || status=1; \
+	$(PYTHON) scripts/slvt_share.py $(AGENT_FINAL)/6_final.v || status=1; \
+	$(PYTHON) scripts/agent_clock_skew.py --variant $(AGENT_VARIANT) || status=1; \
+	$(PYTHON) scripts/scan_shift_sim.py --variant $(AGENT_VARIANT) || status=1; \
+	exit $$status
 
 # Top through global placement
 top-synth:
@@ -118,7 +132,7 @@ ci:
 
 # Full sign-off of every level
 signoff: agent-views agent-final-check top-views top-final-check
-	-signoff run signoff/cse_agent.toml
+	-signoff run signoff/cse_agent_eco.toml
 	-signoff run signoff/sorotin_cse.toml
 	$(MAKE) flatchecks
 

@@ -8,7 +8,7 @@ import sys
 import tempfile
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-RESULTS = "build/cse_agent/results/asap7/cse_agent/base"
+RESULTS = "build/cse_agent/results/asap7/cse_agent"
 SDC = "constraints/cse_agent_func.sdc"
 FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
 LIB_DIR = os.path.join(FLOW_HOME, "platforms/asap7/lib/NLDM")
@@ -106,12 +106,17 @@ def measure(corner, odb, spef, sdc):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--odb", default=os.path.join(ROOT, RESULTS, "6_final.odb"))
-    parser.add_argument("--spef", default=os.path.join(ROOT, RESULTS, "6_final.spef"),
-                        help="parasitics, or 'placement' for estimates before routing")
+    parser.add_argument("--variant", default="eco", help="flow variant whose final layout is read (default: eco)")
+    parser.add_argument("--odb", help="layout (default: the variant's 6_final.odb)")
+    parser.add_argument("--spef", help="parasitics, or 'placement' for estimates before routing "
+                                       "(default: the variant's 6_final.spef)")
     parser.add_argument("--sdc", default=os.path.join(ROOT, SDC))
     parser.add_argument("--limit-ps", type=float, default=SKEW_LIMIT_PS)
     args = parser.parse_args()
+    results = os.path.join(ROOT, RESULTS, args.variant)
+    args.odb = args.odb or os.path.join(results, "6_final.odb")
+    args.spef = args.spef or os.path.join(results, "6_final.spef")
+    print(f"Reading {args.odb} with {args.spef}", flush=True)
     for path in (args.odb, args.sdc) + ((args.spef,) if args.spef != "placement" else ()):
         if not os.path.isfile(path):
             print(f"CLOCK SKEW FAIL: {path} not found")

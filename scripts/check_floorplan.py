@@ -26,6 +26,7 @@ MIN_CHANNEL_UM = 8.0
 RESERVED_FREE_MIN = 0.90
 TOP_LAYER = "M6"
 BANK = "fakeram_256x64"
+FILL = re.compile(r"^(FILLER|DECAP)")
 
 # M6 tracks: pitch, first track, wire width and spacing to a wide strap
 M6_PITCH = 0.064
@@ -34,6 +35,9 @@ M6_WIRE = 0.032
 M6_WIDE_SPACING = 0.072
 
 failures = []
+
+
+ROUTED = False
 
 
 def fail(check, message):
@@ -129,7 +133,12 @@ def check_design(block, config):
     instances = list(block.getInsts())
     banks = [inst for inst in instances if inst.getMaster().getName() == BANK]
     others = [inst for inst in instances if inst.getMaster().getType() == "BLOCK" and inst not in banks]
-    cells = [inst for inst in instances if inst.getMaster().getType() != "BLOCK"]
+    # Leave out the fill of a finished layout, so that it reads as the placement did
+    fill = sum(1 for inst in instances if FILL.match(inst.getMaster().getName()))
+    cells = [inst for inst in instances
+             if inst.getMaster().getType() != "BLOCK" and not FILL.match(inst.getMaster().getName())]
+    if fill:
+        print(f"  {fill} fill and decap cells left out", flush=True)
     if len(banks) != 4 or others:
         fail("macros", f"{len(banks)} staging banks and {len(others)} other macros, expected 4 and 0")
         return
@@ -234,13 +243,19 @@ def check_design(block, config):
         share = cell_area[name] / band_free if band_free > 0 else float("inf")
         line = (f"{name} band y {band[1]:.2f} to {band[3]:.2f} um: {cell_area[name]:.0f} um2 "
                 f"of {band_free:.0f} um2 free, {100 * share:.1f}%")
-        if share > BAND_MAX:
+        if ROUTED:
+            print(f"  note: {line}", flush=True)
+        elif share > BAND_MAX:
             fail("utilization", line + f", above {100 * BAND_MAX:.0f}%")
         else:
             ok("utilization", line)
     line = (f"overall {total_cells:.0f} um2 of cells over {free:.0f} um2 "
             f"(core less banks and halos): {100 * overall:.1f}%")
-    if abs(overall - UTILIZATION) > UTILIZATION_TOLERANCE:
+    if ROUTED:
+        # The specification defines utilization on the netlist entering
+        # placement; the tree and repairs add to it afterwards.
+        print(f"  note: {line}; not judged on a routed layout, see the placed check", flush=True)
+    elif abs(overall - UTILIZATION) > UTILIZATION_TOLERANCE:
         fail("utilization", line + f", outside {100 * UTILIZATION:.0f} +- {100 * UTILIZATION_TOLERANCE:.0f}%")
     else:
         ok("utilization", line)
@@ -411,12 +426,16 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--odb", default=os.path.join(ROOT, PLACED))
     parser.add_argument("--config", default=os.path.join(ROOT, CONFIG))
+    parser.add_argument("--routed", action="store_true",
+                        help="report utilization without judging it (it is defined entering placement)")
     args = parser.parse_args()
+    global ROUTED
+    ROUTED = args.routed
 
     # Run under OpenROAD's Python, which has the odb module
     if odb is None:
         command = ["openroad", "-python", "-exit", "-no_splash", os.path.abspath(__file__),
-                   "--odb", args.odb, "--config", args.config]
+                   "--odb", args.odb, "--config", args.config] + (["--routed"] if args.routed else [])
         try:
             return subprocess.run(command, timeout=600).returncode
         except (OSError, subprocess.TimeoutExpired) as error:

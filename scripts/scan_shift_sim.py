@@ -15,7 +15,7 @@ import time
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 AGENT = "cse_agent"
 LEVELS = {
-    "cse_agent": {"netlist": "build/cse_agent/results/asap7/cse_agent/base/6_final.v",
+    "cse_agent": {"netlist": "build/cse_agent/results/asap7/cse_agent/{variant}/6_final.v",
                   "out": "build/cse_agent/scan_sim", "chains": 4, "clock": "clk"},
     "sorotin_cse": {"netlist": "build/sorotin_cse/results/asap7/sorotin_cse/base/6_final.v",
                     "out": "build/sorotin_cse/scan_sim", "chains": 36, "clock": "test_clk"},
@@ -405,12 +405,15 @@ def main():
     parser.add_argument("--partitions", choices=("netlist", "model"), default="netlist",
                         help="simulate the top's partitions as their netlist, or as models of their traced "
                              "chains (much faster; the partition's own run covers the inside of its chains)")
+    parser.add_argument("--variant", help="the partition's flow variant, for --level cse_agent (default: eco)")
     parser.add_argument("--out")
     parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args()
     level = LEVELS[args.level]
     top = args.level
-    netlist = args.netlist or os.path.join(ROOT, level["netlist"])
+    if args.variant and top != AGENT:
+        parser.error("--variant applies to the partition; the top reads it from --agent-netlist")
+    netlist = args.netlist or os.path.join(ROOT, level["netlist"].format(variant=args.variant or "eco"))
     out_dir = args.out or os.path.join(ROOT, level["out"])
     chain_count = level["chains"]
     clock = level["clock"]

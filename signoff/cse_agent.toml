@@ -5,8 +5,8 @@ patience = 3
 
 [files]
 synth = "build/cse_agent/results/asap7/cse_agent/base/1_2_yosys.v"
-odb = "build/cse_agent/results/asap7/cse_agent/eco/6_final.odb"
-gds = "build/cse_agent/results/asap7/cse_agent/eco/6_final.gds"
+odb = "build/cse_agent/results/asap7/cse_agent/base/6_final.odb"
+gds = "build/cse_agent/results/asap7/cse_agent/base/6_final.gds"
 
 [[mode]]
 name = "func"
