@@ -95,11 +95,10 @@ set_input_delay {*}$test_clock 1000 -add_delay $test_in
 set_output_delay {*}$test_clock 1000 -add_delay $test_out
 
 # Shift holds
-# While scan_en is high every scan flop takes SI, so a D input changes nothing
-# in shift, and sign-off's shift mode holds scan_en at 1. With scan_en free here,
-# D inputs between the two roots, whose insertion differs by about 450 ps, would
-# otherwise take hold buffers that no mode needs. SI keeps its hold check.
-set_false_path -hold -from [get_clocks test_clk] -to [get_pins -hierarchical */D]
+# Sign-off's shift mode keeps the hold check on D inputs although scan_en is 1,
+# so the flow repairs them too. The tree hook brings the two roots within a
+# delay cell of each other in test mode, which leaves a few D inputs between
+# them to repair.
 
 # Resets
 # rst_n and rst_ref_n have no clock outside the block and enter only through reset

@@ -844,11 +844,18 @@ scan does not test them. The longest chain sets one load at about 2,600 shifts,
 26 us at 100 MHz. The project's shift simulation passes through all 36 chains
 at the top's ports on the placed top.
 
-Only shift is timed in test mode. In a capture cycle (``scan_en`` low,
-``test_mode`` high) both roots carry ``test_clk``, and the core root's
-insertion is about 450 ps longer than the reference root's, so paths between
-the two roots (the crossings of the register file) would miss hold. Patterns
-must mask the captures of those paths.
+In test mode both roots carry ``test_clk``. The core root's tree holds the
+partitions' insertion delay and the reference root's does not, so without
+help the reference root's registers would be clocked some 270 ps earlier at
+FF, and every path between the roots (the crossings of the register file)
+would miss hold. The clock tree hook therefore puts a chain of ``HB4xp67``
+delay cells in front of the reference multiplexer's test input, which no
+functional clock passes, until the two roots' mean test clock arrivals at FF
+are within one cell (about 40 ps) of each other. In run ``top-r6`` seven cells
+brought the reference root from 129 ps to 409 ps against the core root's
+403 ps. The remaining paths between the roots are repaired for hold like any
+other. Only shift is timed in test mode. Capture cycles see the same balanced
+roots but are not timed.
 
 Targets and results
 -------------------

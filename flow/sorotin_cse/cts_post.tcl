@@ -38,6 +38,68 @@ estimate_parasitics -placement
 report_clock_skew -setup
 report_clock_skew -hold
 
+# Balance the two roots in test mode
+# test_mode puts test_clk on both root multiplexers. The core root's tree holds
+# the partitions' insertion delay and the reference root's does not, so in
+# shift the reference root's registers clocked about 450 ps before the core
+# root's (top-r5), and every D input between them missed hold by as much. A
+# chain of delay cells in front of the reference multiplexer's test input, on no
+# functional path, brings the reference root's mean test clock arrival to the
+# core root's at the fast corner, where hold binds.
+set test_chain_cell HB4xp67_ASAP7_75t_R
+proc root_means { corner } {
+  set latencies [::clock_arrival::latencies]
+  foreach clock {clk_ref test_clk} {
+    if { ![dict exists $latencies $clock] } {
+      utl::error FLW 934 "no register latency for $clock"
+    }
+  }
+  array set on_ref {}
+  foreach pin [dict keys [dict get $latencies clk_ref]] {
+    set on_ref($pin) 1
+  }
+  set sum(ref) 0.0; set sum(core) 0.0; set count(ref) 0; set count(core) 0
+  dict for {pin corners} [dict get $latencies test_clk] {
+    set side [expr { [info exists on_ref($pin)] ? "ref" : "core" }]
+    set sum($side) [expr { $sum($side) + [dict get $corners $corner] }]
+    incr count($side)
+  }
+  if { $count(ref) == 0 || $count(core) == 0 } {
+    utl::error FLW 935 "test clock reaches $count(ref) reference and $count(core) core registers"
+  }
+  return [list [expr { $sum(ref) / $count(ref) * 1e12 }] [expr { $sum(core) / $count(core) * 1e12 }]]
+}
+set test_pin [get_pins u_clock_reset/u_ref_clk_mux/u_cell/B1]
+set added 0
+while { 1 } {
+  lassign [root_means fast] ref_mean core_mean
+  puts [format "Test mode at fast: reference root %.1f ps, core root %.1f ps, %d %s added" \
+    $ref_mean $core_mean $added $test_chain_cell]
+  if { $added == 0 } {
+    set first_gap [expr { $core_mean - $ref_mean }]
+  } elseif { $added == 1 } {
+    set step [expr { $first_gap - ($core_mean - $ref_mean) }]
+    if { $step <= 1.0 } {
+      utl::error FLW 936 "a $test_chain_cell adds only [format %.1f $step] ps"
+    }
+  }
+  set gap [expr { $core_mean - $ref_mean }]
+  if { $added >= 1 && $gap < $step / 2 } {
+    break
+  }
+  if { $added >= 60 } {
+    utl::error FLW 937 "test roots still [format %.1f $gap] ps apart after $added cells"
+  }
+  # After the first cell, add most of the rest at once and finish one by one.
+  set batch [expr { $added >= 1 ? max(1, int($gap / $step) - 1) : 1 }]
+  for { set i 0 } { $i < $batch } { incr i } {
+    insert_buffer -buffer_cell $test_chain_cell -load_pins $test_pin \
+      -buffer_name test_ref_delay -net_name test_ref_delay_net
+    incr added
+  }
+  estimate_parasitics -placement
+}
+
 # Repair timing against the tree and legalize
 repair_timing_helper -max_buffer_percent 40
 detailed_placement

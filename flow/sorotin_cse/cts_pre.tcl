@@ -23,3 +23,19 @@ create_clock -name clk_core -period 1000 [get_pins u_clock_reset/u_core_clk_mux/
 # that branch ahead of the top's registers by that much.
 set_cts_config -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L \
   -sink_clustering_size 16 -sink_clustering_max_diameter 15
+
+# Keep the root multiplexers at the corridor's mouth
+# The tree builder treats a multiplexer on a clock net as a clock gate and moves
+# it to the centre of its sinks unless it is fixed: top-r5's core root
+# multiplexer went 215 um east, and the PLL's output then drove the wire to it.
+# The builder's net repair buffers the trunk from the fixed root instead.
+set block [ord::get_db_block]
+foreach name {u_clock_reset/u_core_clk_mux/u_cell u_clock_reset/u_ref_clk_mux/u_cell} {
+  set inst [$block findInst $name]
+  if { $inst == "NULL" } {
+    utl::error FLW 933 "no root multiplexer $name"
+  }
+  $inst setPlacementStatus LOCKED
+  lassign [$inst getLocation] x y
+  puts [format "Locked %s at (%.3f %.3f)" $name [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}

@@ -346,10 +346,12 @@ proc free_m6_tracks { inst } {
 }
 
 # Place the memory port pins on the east edge
-# Half of W sits over the north-east partition and half of R over the
-# south-east one, on the partitions' free M6 tracks, and the rest in the
-# spine. With all of W and R over the partitions, their pins took 60% of the
-# reserved tracks and the first gcells beside them overflowed.
+# The W data and strobe outputs sit over the two east partitions, half on each,
+# on the partitions' free M6 tracks. Every input and the other outputs sit in
+# the spine's span. An input over a partition reaches the spine only around the
+# partition, some 300 um of wire that the port's outside driver would have to
+# charge unbuffered (top-r5: axi_rdata 298 ps late, 0.49 ns slew at the pin); an
+# output has its own port buffer to drive that wire.
 set east_north [dict get $agents 3]
 set east_south [dict get $agents 7]
 set x_east [to_um [$die xMax]]
@@ -361,26 +363,40 @@ foreach y [$m6_grid getGridY] {
     lappend spine_tracks $y
   }
 }
-# Put each channel's handshake and last pins on the tracks nearest the spine,
-# because the reset gate drives the valids and readies within the port budget.
-proc handshake_first { names channel } {
-  set first [list axi_${channel}valid axi_${channel}ready axi_${channel}last]
-  return [concat $first [lsearch -all -inline -not -regexp $names "^axi_${channel}(valid|ready|last)\$"]]
+proc ports_in { names direction } {
+  set block [ord::get_db_block]
+  set found {}
+  foreach name $names {
+    if { [[$block findBTerm $name] getIoType] == $direction } {
+      lappend found $name
+    }
+  }
+  return $found
 }
-set write_pins [handshake_first [ports_matching axi_w*] w]
-set read_pins [handshake_first [ports_matching axi_r*] r]
-set write_half [expr { [llength $write_pins] / 2 }]
-set read_half [expr { [llength $read_pins] / 2 }]
-set spine_north [lrange $spine_tracks [expr { [llength $spine_tracks] / 2 }] end]
-set spine_south [lrange $spine_tracks 0 [expr { [llength $spine_tracks] / 2 - 1 }]]
+set all_axi [ports_matching axi_*]
+set over_partitions [concat [ports_matching axi_wdata*] [ports_matching axi_wstrb*]]
+foreach name $over_partitions {
+  if { [[$block findBTerm $name] getIoType] != "OUTPUT" } {
+    utl::error FLW 945 "$name is not an output and cannot sit over a partition"
+  }
+}
+set in_spine [lsearch -all -inline -not -regexp $all_axi {^axi_w(data|strb)\[}]
+# North to south: write address and write handshake outputs, the inputs (B, R
+# and the readies), then read address outputs.
+set spine_north [ports_in [concat [ports_matching axi_aw*] [ports_matching axi_w*] [ports_matching axi_b*]] OUTPUT]
+set spine_south [ports_in [concat [ports_matching axi_ar*] [ports_matching axi_r*]] OUTPUT]
+set spine_inputs [ports_in $in_spine INPUT]
+set spine_names [concat \
+  [lsearch -all -inline -not -regexp $spine_north {^axi_w(data|strb)\[}] $spine_inputs $spine_south]
+if { [llength $spine_names] + [llength $over_partitions] != [llength $all_axi] } {
+  utl::error FLW 946 "memory port pins: [llength $spine_names] in the spine and\
+    [llength $over_partitions] over the partitions, of [llength $all_axi]"
+}
+set half [expr { [llength $over_partitions] / 2 }]
 set groups [list \
-  [list [lrange $write_pins 0 [expr { $write_half - 1 }]] [lreverse [lrange $spine_north [expr { [llength $spine_north] / 3 }] end]]] \
-  [list [lrange $write_pins $write_half end] [free_m6_tracks $east_north]] \
-  [list [lrange $read_pins 0 [expr { $read_half - 1 }]] [lrange $spine_south 0 [expr { [llength $spine_south] * 2 / 3 - 1 }]]] \
-  [list [lrange $read_pins $read_half end] [lreverse [free_m6_tracks $east_south]]] \
-  [list [concat [ports_matching axi_aw*] [ports_matching axi_b*] [ports_matching axi_ar*]] \
-    [concat [lrange $spine_south [expr { [llength $spine_south] * 2 / 3 }] end] \
-            [lrange $spine_north 0 [expr { [llength $spine_north] / 3 - 1 }]]]]]
+  [list [lrange $over_partitions 0 [expr { $half - 1 }]] [free_m6_tracks $east_north]] \
+  [list [lrange $over_partitions $half end] [lreverse [free_m6_tracks $east_south]]] \
+  [list $spine_names [lreverse $spine_tracks]]]
 foreach group $groups {
   lassign $group names tracks
   puts "Placing [llength $names] memory port pins on [llength $tracks] M6 tracks"
