@@ -19,7 +19,7 @@ ORFS_TOP     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                DESIGN_CONFIG=$(PROJECT)/flow/sorotin_cse/config.mk WORK_HOME=$(TOP_WORK) NUM_CORES=$(NUM_CORES)
 
 .PHONY: flatchecks help lint bench model views-pll agent-synth agent-place agent-check top-synth top-place top-check \
-        agent-route agent-eco agent-views top-route top-views top-final-check top-scan-place-sim \
+        agent-route agent-eco agent-views top-route top-eco top-views top-final-check top-scan-place-sim \
         early ci-function ci-flow ci signoff clean
 
 help:
@@ -100,13 +100,27 @@ top-check: top-place
 top-route: agent-views
 	$(ORFS_TOP) $(TOP_RES)/6_final.gds
 
-top-views: top-route
-	bash scripts/top_views.sh
+$(TOP_RES)/6_final.odb: top-route ;
 
-top-final-check: top-route
-	openroad -python -no_splash -exit scripts/check_top_floorplan.py --odb $(TOP_RES)/6_final.odb --config flow/sorotin_cse/config.mk
-	$(PYTHON) scripts/slvt_share.py $(TOP_RES)/6_final.v $(AGENT_WORK)/views/cse_agent.v
-	$(PYTHON) scripts/scan_shift_sim.py --level sorotin_cse
+# Routed ECO of the top: slew, setup and hold repair, a flow variant of its own
+TOP_ECO_RES := $(TOP_WORK)/results/asap7/sorotin_cse/eco
+
+top-eco: $(TOP_ECO_RES)/6_final.gds
+
+$(TOP_ECO_RES)/6_final.gds: $(TOP_RES)/6_final.odb flow/sorotin_cse/eco.tcl flow/sorotin_cse/grid_trim.tcl
+	$(ORFS_TOP) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT)/flow/sorotin_cse/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	$(ORFS_TOP) FLOW_VARIANT=eco do-6_report do-gds
+
+top-views: $(TOP_ECO_RES)/6_final.gds
+	TOP_VARIANT=eco bash scripts/top_views.sh
+
+top-final-check: $(TOP_ECO_RES)/6_final.gds
+	status=0; \
+	openroad -python -no_splash -exit scripts/check_top_floorplan.py --odb $(TOP_ECO_RES)/6_final.odb \
+	  --config flow/sorotin_cse/config.mk || status=1; \
+	$(PYTHON) scripts/slvt_share.py $(TOP_ECO_RES)/6_final.v $(AGENT_WORK)/views/cse_agent.v || status=1; \
+	$(PYTHON) scripts/scan_shift_sim.py --level sorotin_cse --netlist $(TOP_ECO_RES)/6_final.v || status=1; \
+	exit $$status
 
 # The placed top's chains, partitions as models of their traced chains
 top-scan-place-sim: top-place

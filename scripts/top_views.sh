@@ -6,8 +6,9 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
 work=${TOP_WORK:-$root/build/sorotin_cse}
 cores=${NUM_CORES:-8}
-results=$work/results/asap7/sorotin_cse/base
-logs=$work/logs/asap7/sorotin_cse/base
+variant=${TOP_VARIANT:-eco}
+results=$work/results/asap7/sorotin_cse/$variant
+logs=$work/logs/asap7/sorotin_cse/$variant
 views=${TOP_VIEWS:-$work/views}
 
 # Check the routed layout is there
@@ -24,7 +25,7 @@ mkdir -p "$views"
 for corner in slow typical fast; do
   echo "Writing the $corner view"
   VIEW_CORNER=$corner VIEWS_DIR=$views PROJECT_DIR=$root make --no-print-directory -f "$flow_home/Makefile" \
-    DESIGN_CONFIG="$root/flow/sorotin_cse/config.mk" WORK_HOME="$work" NUM_CORES="$cores" \
+    DESIGN_CONFIG="$root/flow/sorotin_cse/config.mk" WORK_HOME="$work" FLOW_VARIANT="$variant" NUM_CORES="$cores" \
     run RUN_SCRIPT="$root/flow/sorotin_cse/views.tcl" RUN_LOG_NAME_STEM="views_$corner" > /dev/null
   if grep -qE "^(\[ERROR|Error)" "$logs/views_$corner.log"; then
     grep -E "^(\[ERROR|Error)" "$logs/views_$corner.log"

@@ -3,10 +3,15 @@ include = ["signoff/sorotin_cse.limits.toml", "flow/sorotin_cse/bumps.toml"]
 design = "design.json"
 patience = 6
 
+# The routed ECO's layout is signed off; -D variant=base judges the layout
+# before it.
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/sorotin_cse/results/asap7/sorotin_cse/base/1_2_yosys.v"
-odb = "build/sorotin_cse/results/asap7/sorotin_cse/base/6_final.odb"
-gds = "build/sorotin_cse/results/asap7/sorotin_cse/base/6_final.gds"
+odb = "build/sorotin_cse/results/asap7/sorotin_cse/$variant/6_final.odb"
+gds = "build/sorotin_cse/results/asap7/sorotin_cse/$variant/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -169,7 +169,10 @@ for { set y $start_y } { $y + $strap_w / 2 < [$core yMax] } { incr y $strap_pitc
 foreach shape $pll_supply {
   lassign $shape net layer x1 y1 x2 y2
   if { $net == "VSS" && $layer == "M9" } {
-    add_strap VSS M9 $x1 [expr { [$region yMin] - $reach }] $x2 [expr { [$region yMax] + $reach }]
+    # Stop 2 um short of the reach's edge on M9 too, where a VDD strap that
+    # overlaps the pin's column resumes (top-r6: a short at its south end).
+    add_strap VSS M9 $x1 [expr { [$region yMin] - $reach + [to_dbu 2] }] \
+      $x2 [expr { [$region yMax] + $reach - [to_dbu 2] }]
   } elseif { $net == "VSS" && $layer == "M8" } {
     # Stop 2 um short of the VDD straps that resume at the reach's edge on
     # the same tracks, or the two meet end to end (a short on M8).
