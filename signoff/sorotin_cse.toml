@@ -61,6 +61,16 @@ name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
+[[allow]]
+what = "constant_output"
+names = ["axi_awsize", "axi_arsize", "axi_awburst", "axi_arburst", "axi_awlock", "axi_arlock", "axi_awcache", "axi_arcache", "axi_awprot", "axi_arprot", "axi_awqos", "axi_arqos", "axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_awaddr[4]", "axi_awaddr[6]", "axi_awaddr[7]", "axi_awaddr[8]", "axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]", "axi_araddr[6]", "axi_araddr[7]", "axi_araddr[8]"]
+reason = "the interface fixes size (32 bytes), burst (INCR), lock, cache (0b0011), prot and QoS; bursts start on 512-byte boundaries of a 4 KB aligned context, which synthesis proves for address bits 0 to 4 and 6 to 8"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_bid", "axi_rid[3]"]
+reason = "write responses are counted, not matched by ID, and read IDs are 0 to 7 (one per agent), so bit 3 of the R ID is never set"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "rst_ref_n"]
@@ -79,7 +89,7 @@ reason = "four-phase command request from the reference side, synchronized on th
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.ack_accept", "u_regs.ack_refuse", "u_axi.mem_outstanding", "u_seq.status", "u_clock_reset.u_reset_copy_spine.chain[0]"]
+from = ["u_regs.ack_accept", "u_regs.ack_refuse", "u_axi.mem_outstanding", "u_seq.status", "u_clock_reset.u_reset_copy_spine.chain"]
 reason = "core-side levels (command answer, memory port outstanding, each STATUS bit, core reset released) read on the reference root through their own synchronizers"
 
 [[crossing]]
