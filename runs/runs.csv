@@ -11,3 +11,5 @@ agent-eco,ea991f8,cse_agent,signoff,+10.8,0,+5.08,0,0,10881,,hold ECO on the rou
 top-r3,9b8bdb1,sorotin_cse,detailed placement,-144.7,-671.7,,,,,,reset copies and port-buffer rows; worst endpoints scan_in at the 350 ps budget
 top-r4,8882947,sorotin_cse,global route,-69.6,-222.9,-26.0,210,,,,scan chains stitched; placement WNS on the credit return; GRT overflow 210 at the memory port pins; PLL pins without access
 top-r5,ea991f8,sorotin_cse,detailed route,+2.8,,-49.1,11,1071,,,half of W and R pins in the spine span; setup and hold after the tree's repair; router violations after the 2nd pass
+agent-eco-frozen,f111668,cse_agent,signoff,+10.8,0,+5.08,0,0,10881,26809,own configuration with a [frozen] table: 28 checks pass; mutants 25/30 open
+top-r6,4dc6383,sorotin_cse,signoff base,-5.6,-5.6,-12.4,59,0,145066,255057,inputs in the spine; root multiplexers locked; test roots balanced by 7 HB4xp67; W outputs -339 ps; drop 3.9%
