@@ -9,7 +9,7 @@ order that its remap table gives. It is built in ASAP7 at 1.0 GHz from its own
 PLL, as eight copies of one hardened save agent (`cse_agent`, four 256x64
 staging SRAMs each) around a top-level spine (`sorotin_cse`).
 
-![Sorotin-CSE routed top, eight save agent partitions, the PLL at the west end of the spine](doc/images/sorotin_cse_route.png)
+![Sorotin-CSE routed top (run top-r6), eight save agent partitions, the PLL at the west end of the spine](doc/images/sorotin_cse_route.png)
 
 The design is **not signed off**. RTL is frozen at commit 9b8bdb1 (the last
 RTL change); since then only constraints, flow scripts and sign-off
