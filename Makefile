@@ -111,15 +111,22 @@ $(TOP_ECO_RES)/6_final.gds: $(TOP_RES)/6_final.odb flow/sorotin_cse/eco.tcl flow
 	$(ORFS_TOP) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT)/flow/sorotin_cse/eco.tcl RUN_LOG_NAME_STEM=6_eco
 	$(ORFS_TOP) FLOW_VARIANT=eco do-6_report do-gds
 
-top-views: $(TOP_ECO_RES)/6_final.gds
-	TOP_VARIANT=eco bash scripts/top_views.sh
+# Variant that the views, the final checks and sign-off read: the base layout
+# until a routed ECO of the top routes clean (runs/top_eco.rst)
+TOP_VARIANT ?= base
+TOP_FINAL   := $(TOP_WORK)/results/asap7/sorotin_cse/$(TOP_VARIANT)
 
-top-final-check: $(TOP_ECO_RES)/6_final.gds
+$(TOP_RES)/6_final.gds: top-route ;
+
+top-views: $(TOP_FINAL)/6_final.gds
+	TOP_VARIANT=$(TOP_VARIANT) bash scripts/top_views.sh
+
+top-final-check: $(TOP_FINAL)/6_final.gds
 	status=0; \
-	openroad -python -no_splash -exit scripts/check_top_floorplan.py --odb $(TOP_ECO_RES)/6_final.odb \
+	openroad -python -no_splash -exit scripts/check_top_floorplan.py --odb $(TOP_FINAL)/6_final.odb \
 	  --config flow/sorotin_cse/config.mk || status=1; \
-	$(PYTHON) scripts/slvt_share.py $(TOP_ECO_RES)/6_final.v $(AGENT_WORK)/views/cse_agent.v || status=1; \
-	$(PYTHON) scripts/scan_shift_sim.py --level sorotin_cse --netlist $(TOP_ECO_RES)/6_final.v || status=1; \
+	$(PYTHON) scripts/slvt_share.py $(TOP_FINAL)/6_final.v $(AGENT_WORK)/views/cse_agent.v || status=1; \
+	$(PYTHON) scripts/scan_shift_sim.py --level sorotin_cse --netlist $(TOP_FINAL)/6_final.v || status=1; \
 	exit $$status
 
 # The placed top's chains, partitions as models of their traced chains
@@ -147,7 +154,7 @@ ci:
 # Full sign-off of every level
 signoff: agent-views agent-final-check top-views top-final-check
 	-signoff run signoff/cse_agent_eco.toml
-	-signoff run signoff/sorotin_cse.toml
+	-signoff run signoff/sorotin_cse.toml -D variant=$(TOP_VARIANT)
 	$(MAKE) flatchecks
 
 # The project's own checks across both levels

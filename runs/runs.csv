@@ -13,3 +13,4 @@ top-r4,8882947,sorotin_cse,global route,-69.6,-222.9,-26.0,210,,,,scan chains st
 top-r5,ea991f8,sorotin_cse,detailed route,+2.8,,-49.1,11,1071,,,half of W and R pins in the spine span; setup and hold after the tree's repair; router violations after the 2nd pass
 agent-eco-frozen,f111668,cse_agent,signoff,+10.8,0,+5.08,0,0,10881,26809,own configuration with a [frozen] table: 28 checks pass; mutants 25/30 open
 top-r6,4dc6383,sorotin_cse,signoff base,-5.6,-5.6,-12.4,59,0,145066,255057,inputs in the spine; root multiplexers locked; test roots balanced by 7 HB4xp67; W outputs -339 ps; drop 3.9%
+top-eco-r6,424d650,sorotin_cse,routed ECO,-147.2,,-15.0,,1317,,,one round at a 20 ps hold margin: 6932 cells; 43 slew pins; router stuck at 1317 violations in the spine's east end; not signed off

@@ -137,6 +137,47 @@ it to +6.3 ps. The two hold misses left are ``u_agent7/core_up_valid`` and
 ``u_agent4/core_up_valid`` (-14.3 and -8.7 ps), where no delay cell fits
 without a setup miss.
 
+Routed round on top-r6
+----------------------
+
+``make top-eco`` ran one round (``ECO_ROUNDS=1``) on ``top-r6`` at 8 threads.
+The first attempt stopped after 40 minutes, in the router's third pass, on a
+pin of a net that the round had not touched::
+
+   [ERROR DRT-1231] Pin u_merge/g_entry\[0\].data\[10\]$_DFF_P_/SI does not have access point
+
+The stage now routes that cell's nets afresh and runs the router again. The
+second attempt passed the same point, but the router stopped improving at
+1,317 violations (641 shorts, 412 pin-access, 247 spacing, mostly on M2),
+nearly all of them between x = 375 and 475 um in the spine, where the round
+had put most of its 6,932 new cells beside ``u_axi`` and ``u_merge``. The round
+took 78.5 minutes:
+
+==================================  ========  ========
+Figure (the stage's own timing)     base      round 1
+==================================  ========  ========
+worst setup at slow (ps)            -332.98   -147.15
+setup endpoints below 0             13        13
+worst hold at fast (ps)             -14.34    -15.01
+hold endpoints below 0              25        4
+hold endpoints under 20 ps          6,368     253
+slew violations                     430       43
+capacitance violations              4         0
+cells added                         0         6,932
+nets routed again                   0         13,903
+router violations                   0         1,317
+==================================  ========  ========
+
+With 1,317 router violations the ECO's layout cannot be signed off, so the
+base layout stays the one that ``signoff/sorotin_cse.toml`` and ``make
+signoff`` judge (``TOP_VARIANT=base``). The W data outputs over the partitions
+still miss setup after the round: their fix belongs in placement (port
+buffers beside the pins' channel, a stronger driver) rather than in a routed
+ECO. The 20 ps hold margin more than doubled the cells of a 10 ps margin in
+the most crowded part of the spine. A next attempt should repair hold to 10 ps
+with the crowded region's cells spread first, and fix the W outputs before
+routing.
+
 One whole round on the partition
 --------------------------------
 
@@ -182,9 +223,9 @@ Add ``ECO_ROUNDS=1`` to stop after one round. The results are in
 Not done
 --------
 
-No round on the top has finished, so there are no routed figures for the top,
-no GDS of an ECO on it and no sign-off run of one. The strap trim was added
-after these trials and has not run in the stage. The after-repair figures
+The one routed round on the top (``top-r6``) left 1,317 router violations, so
+no ECO layout of the top has a GDS or a sign-off run. The strap trim ran at
+the end of that round and trimmed the one VSS strap on M9. The after-repair figures
 above rest on placement estimates for the changed nets. The ECO's own timing
 uses the flow constraints with ``scan_en`` and ``test_mode`` free, not sign-off's
 modes.

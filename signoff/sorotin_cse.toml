@@ -3,10 +3,10 @@ include = ["signoff/sorotin_cse.limits.toml", "flow/sorotin_cse/bumps.toml"]
 design = "design.json"
 patience = 6
 
-# The routed ECO's layout is signed off; -D variant=base judges the layout
-# before it.
+# The base layout is signed off until a routed ECO of the top routes clean;
+# -D variant=eco judges the ECO's layout.
 [vars]
-variant = "eco"
+variant = "base"
 
 [files]
 synth = "build/sorotin_cse/results/asap7/sorotin_cse/base/1_2_yosys.v"

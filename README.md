@@ -23,11 +23,12 @@ Its whole `signoff run` on that layout (`-D variant=base`) passes 20 checks,
 DRC among them, and leaves open: setup (-5.6 ps on one clock gate enable),
 output setup (-339 ps on W data outputs over the partitions), hold (-12.4 ps
 func, -71.6 ps shift), 430 slew pins, one M9 supply short beside the PLL
-(fixed in `pdn.tcl` and by the routed ECO), one clock pin 0.4 ps over the
+(which `pdn.tcl` no longer draws and the ECO's strap trim removes), one clock pin 0.4 ps over the
 clock slew limit, and the static drop at the partitions' supply nodes (3.9%
-against 2%). The routed ECO of the top (`make top-eco`) repairs the timing
-and slew misses; its first complete run on `top-r6` had not finished when
-this text was written. Figures below name their run (see `runs/`).
+against 2%). One round of the top's routed ECO (`make top-eco`) cut the slew
+pins from 430 to 43 and the hold endpoints under 20 ps from 6,368 to 253,
+but left 1,317 router violations in the crowded east end of the spine, so the
+base layout remains the one signed off (`runs/top_eco.rst`). Figures below name their run (see `runs/`).
 
 ## Targets and results
 
@@ -104,13 +105,15 @@ Open, each with its figure in `signoff/pending` or above:
 
 - the partition's mutants, 25 of 30 against 26 (its five survivors change no
   output that the interface specifies);
-- the top's timing and slew misses, for the routed ECO (`make top-eco`),
-  whose first complete run and sign-off are still to come;
+- the top's timing and slew misses: the first routed ECO round on the top
+  did not route clean, and the W data outputs over the partitions need a
+  placement fix (port buffers and drivers) before routing;
 - hold on two core-link inputs (`core4_up_valid`, `core7_up_valid`), where a
   delay cell breaks setup;
 - flat skew, 122.6 ps against 100 ps, from the partitions' clock pins
   arriving 64 ps apart;
 - the static drop at the partitions' and the PLL's supply nodes, whose cause
   has not been found (`runs/top_r6.rst`);
-- the top's hand-off views (`make top-views`) have not been written;
+- the top's hand-off views (`make top-views`) were written for `top-r6`'s base
+  layout only (each corner in its own session), not yet for the ECO's;
 - capture cycles in test mode are not timed.
