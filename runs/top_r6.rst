@@ -79,7 +79,10 @@ routing                       1 short on M8                 1 short on M9
 
 The M9 short is the PLL's ``VSS`` extension meeting a ``VDD`` strap end to
 end at (40.1, 108.1) um, as on M8 before. ``pdn.tcl`` now stops the M9
-extension 2 um short too, and ``grid_trim.tcl`` trims it in the ECO.
+extension 2 um short too, and ``grid_trim.tcl`` trims it in the ECO. The ECO
+stage with no repair round (``ECO_ROUNDS=0``, variant ``trim``) applied only
+that trim to ``top-r6``, and ``signoff run --only placement,grid,routing,lvs,macros
+-D variant=trim`` then found no short (build/signoff_top_r6_trim).
 
 Drop at the partitions
 ----------------------
@@ -103,3 +106,17 @@ V6, or V7 and V8, without resistance                27.37 mV
 None of the grid's layers below M8 changes the figure, so the partition's
 current does not reach its node through its M6 strap pins in this analysis.
 The cause has not been found, and the drop stays open.
+
+Own checks
+----------
+
+On the base layout: flat timing (``scripts/flat_timing.py``, both netlists,
+each partition's SPEF) reads setup -322.9 ps at SS on the W data outputs and
+hold -28.4 ps at FF on ``core7_up_valid`` into ``u_agent7``'s ingress, 16 ps
+worse than through the partition's view. Flat skew is 122.6 ps at SS and
+114.7 ps at FF over 58,103 flops, because the partitions' clock pins arrive
+64 ps apart (mean 582.7 ps at ``u_agent0``, 646.7 ps at ``u_agent7``). The PLL's
+supply drop plus ground bounce is 2.46% (limit 2%). SLVT share 15.24%, scan
+shift through all 36 chains, the floorplan and keep-out checks pass. At
+placement (``3_place.odb``, placement parasitics, ideal clocks) the worst
+setup is -357.8 ps on ``axi_arvalid``, which the tree step's repair meets.

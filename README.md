@@ -23,7 +23,8 @@ Its whole `signoff run` on that layout (`-D variant=base`) passes 20 checks,
 DRC among them, and leaves open: setup (-5.6 ps on one clock gate enable),
 output setup (-339 ps on W data outputs over the partitions), hold (-12.4 ps
 func, -71.6 ps shift), 430 slew pins, one M9 supply short beside the PLL
-(which `pdn.tcl` no longer draws and the ECO's strap trim removes), one clock pin 0.4 ps over the
+(which `pdn.tcl` no longer draws; with only the ECO's strap trim, `top-r6`
+passes routing and LVS), one clock pin 0.4 ps over the
 clock slew limit, and the static drop at the partitions' supply nodes (3.9%
 against 2%). One round of the top's routed ECO (`make top-eco`) cut the slew
 pins from 430 to 43 and the hold endpoints under 20 ps from 6,368 to 253,
