@@ -863,10 +863,13 @@ Targets and results
 The partition has been taken to GDS twice. After run 2 and its hold ECO it
 passes every sign-off check but the mutant bar: +10.8 ps setup at SS, +5.1 ps
 hold at FF, DRC, LVS, routing, equivalence, crossings, 0.51% static drop and
-38.2 ps of skew. The top is placed with its scan chains and has its clock
-tree; its detailed routing and sign-off are open. The table below keeps the
-figures of the runs named in it. The README and the run records
-carry the later ones.
+38.2 ps of skew. The top (run ``top-r6``) is routed with no router
+violation and has run the whole sign-off: it passes DRC, equivalence, the
+function checks and power (223.7 mW), and misses setup on its W data outputs
+(-339 ps), hold on two core-link inputs (-12.4 ps) and in shift (-71.6 ps),
+the slew limit, flat skew (122.6 ps) and the drop at the partitions' supply
+nodes (3.9%). The table below keeps the figures of the runs named in it. The
+README and the run records carry the later ones.
 
 .. list-table::
    :header-rows: 1
