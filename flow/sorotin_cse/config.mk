@@ -90,6 +90,7 @@ export SKIP_REPORT_METRICS = 1
 export PLACE_DENSITY = 0.45
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 0
+export PRE_RESIZE_TCL = $(FLOW_DIR)/resize_pre.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place.tcl
 # A cell that global placement leaves in the PLL keep-out is up to 25 um from a row.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {1000 200}

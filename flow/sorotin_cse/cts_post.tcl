@@ -1,5 +1,8 @@
 # After clock tree synthesis
 
+# Give the partitions' clock pins an H-tree of their own
+source $::env(PROJECT_DIR)/flow/sorotin_cse/clock_partitions.tcl
+
 # Drive the forwarded clock port from the core root through a buffer
 # The port shares the root net with the tree, so the root multiplexer would
 # otherwise drive it directly.
@@ -43,10 +46,12 @@ report_clock_skew -hold
 # the partitions' insertion delay and the reference root's does not, so in
 # shift the reference root's registers clocked about 450 ps before the core
 # root's (top-r5), and every D input between them missed hold by as much. A
-# chain of delay cells in front of the reference multiplexer's test input, on no
-# functional path, brings the reference root's mean test clock arrival to the
-# core root's at the fast corner, where hold binds.
-set test_chain_cell HB4xp67_ASAP7_75t_R
+# chain in front of the reference multiplexer's test input, on no functional
+# path, brings the reference root's mean test clock arrival to the core root's.
+# The chain uses the tree's own buffer, so that the two roots scale alike: the
+# delay cells of top-r6 matched at the fast corner and left the reference root
+# 285 ps late at the slow one.
+set test_chain_cell BUFx12_ASAP7_75t_L
 proc root_means { corner } {
   set latencies [::clock_arrival::latencies]
   foreach clock {clk_ref test_clk} {
@@ -72,9 +77,10 @@ proc root_means { corner } {
 set test_pin [get_pins u_clock_reset/u_ref_clk_mux/u_cell/B1]
 set added 0
 while { 1 } {
-  lassign [root_means fast] ref_mean core_mean
-  puts [format "Test mode at fast: reference root %.1f ps, core root %.1f ps, %d %s added" \
-    $ref_mean $core_mean $added $test_chain_cell]
+  lassign [root_means slow] ref_mean core_mean
+  lassign [root_means fast] ref_fast core_fast
+  puts [format "Test mode: reference root %.1f ps, core root %.1f ps at slow, %.1f and %.1f ps at fast, %d %s added" \
+    $ref_mean $core_mean $ref_fast $core_fast $added $test_chain_cell]
   if { $added == 0 } {
     set first_gap [expr { $core_mean - $ref_mean }]
   } elseif { $added == 1 } {

@@ -24,3 +24,17 @@ foreach inst [$block getInsts] {
   }
 }
 puts "Released $released fixed reset cells for legalization"
+
+# Repair setup on placement parasitics
+# Clocks are still ideal, so only paths that no tree can help are long here:
+# the memory port's valid outputs behind the core reset copy, whose buffer
+# tree fans out to every register of the port first (top-r6: -357.8 ps on
+# axi_arvalid). Repair before legalization, so the tree step starts from them
+# met.
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_tns -digits 1

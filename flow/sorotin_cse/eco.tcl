@@ -58,10 +58,13 @@ puts "ECO: routed top loaded from $routed in [minutes_since $started] min"
 
 # Repair settings
 set setup_margin 5.0
-# Hold into a partition read 16 ps worse in flat timing than through its
-# view (top-r6: core7_up_valid, -28.4 against -12.4 ps), so hold is repaired
-# to 20 ps at the fast corner.
-set hold_margin 20.0
+# A 20 ps hold margin on top-r6 added 6,932 cells, which crowded the spine's
+# east end until the router stopped at 1,317 violations. The default of 5 ps
+# covers the repair's estimate of changed nets; ECO_HOLD_MARGIN sets another.
+set hold_margin 5.0
+if {[info exists ::env(ECO_HOLD_MARGIN)]} {
+  set hold_margin $::env(ECO_HOLD_MARGIN)
+}
 set delay_cell HB1xp67_ASAP7_75t_L
 
 # Limit the rounds
