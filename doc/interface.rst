@@ -74,7 +74,10 @@ edges after ``rst_n`` rises, the reference one 3 ``clk_ref`` edges after
      - Resets the sequencer, the remap copy, the arbiter, the memory-port
        master and all eight agents. Every core-link valid, strobe and framing
        level and every memory-port valid and ready output goes low at once,
-       before any clock edge. Streams in progress are dropped, and nothing of
+       before any clock edge. The down-link payload (``coreN_dn_data``,
+       ``coreN_dn_kind`` and ``coreN_dn_last``) is zero from the second
+       ``clk_core`` edge after ``rst_n`` falls until ``coreN_quiesce`` or
+       ``coreN_restore`` next rises. Streams in progress are dropped, and nothing of
        them survives into the next command. The reference domain keeps its
        registers. A command waiting in the crossing is answered with ``reg_err``,
        and every access to a core-domain register gets ``reg_err`` until the core

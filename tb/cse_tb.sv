@@ -645,6 +645,35 @@ module cse_tb;
       check_reset_outputs("while rst_n is low");
   end
 
+  // Down-link payload zero from the second core edge of a reset until the link's next save or restore
+  int reset_edges;
+  bit dn_quiet [AGENTS];
+
+  always @(negedge rst_n)
+    reset_edges = 0;
+
+  always @(posedge clk_core) begin
+    if (!rst_n) begin
+      reset_edges++;
+      if (reset_edges == 2)
+        for (int core = 0; core < AGENTS; core++)
+          dn_quiet[core] = 1;
+    end
+  end
+
+  // Sample between edges, where the payload registers have settled
+  always @(negedge clk_core) begin
+    for (int core = 0; core < AGENTS; core++) begin
+      if (quiesce[core] || restore[core])
+        dn_quiet[core] = 0;
+      else if (dn_quiet[core] && (dn_data[core] != '0 || dn_kind[core] != '0 || dn_last[core]))
+        fail($sformatf("core %0d down-link payload not zero %s: data %h kind %0d last %b", core,
+                       rst_n ? string'("after a reset, before a new command")
+                             : string'("from the second core edge of rst_n"),
+                       dn_data[core], dn_kind[core], dn_last[core]));
+    end
+  end
+
   // Commit and resume in one cycle on all cores, commit latency
   always @(posedge clk_core) begin
     bit all_quiesced;
@@ -1991,6 +2020,9 @@ module cse_tb;
     random_state = 32'h2545_F491 ^ (32'(run_seed) * 32'h9E37_79B9);
     failures = 0;
     reset_settled = 0;
+    reset_edges = 0;
+    for (int core = 0; core < AGENTS; core++)
+      dn_quiet[core] = 0;
     watchdog_ns = 0.0;
     rst_n = 0;
     rst_ref_n = 0;

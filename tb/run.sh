@@ -7,7 +7,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-out=build/bench
+out=${BENCH_OUT:-build/bench}
 mkdir -p "$out"
 
 # Check that the vectors match the reference model
