@@ -762,6 +762,16 @@ over the partitions and land on their M6 strap pins with V6 arrays (cut pitch
 region, and wide ``VSS`` straps reach the PLL's ``VSS`` pins. No other strap
 crosses the PLL.
 
+The partitions repeat every 125.856 um and the M7 straps every 12 um, so the
+nearest landing of a net can lie up to 7.6 um from a partition's centre line,
+where sign-off draws the partition's whole current into its pin straps. Over
+that stretch of 0.288 um M6 the drop reached 15 mV (``runs/top_ir_feed.rst``).
+Each partition therefore gets two more 0.544 um M7 straps of each net beside
+its centre line, with V6 arrays on every pin strap of that net. The M8 straps
+are 2.0 um wide (M8's widest) with a twin 3 um above each, and the M9 straps
+3.2 um, each 1.0 um clear of the other net. ``grid_feed.tcl`` draws these, in
+the floorplan's grid step or on a routed layout.
+
 Bump pitch
 ~~~~~~~~~~
 
@@ -807,13 +817,14 @@ SRAM rows, whose local density is about 1.5 times the partition's average.
 Even with a single V6 cut at each crossing (8.2 ohm), the 98 crossings of a
 partition carry its 20.6 mA with a drop of about 1.7 mV.
 
-The bumps form a 36 um checkerboard of 50 ``VDD`` and 50 ``VSS`` bumps, with
-2 ``VDD_PLL`` bumps over the PLL. A hand estimate gives a top-level grid drop
-of about 0.8%. The drawn M8 and M9 pitch of 12 um raises the mesh's resistance
-to 3.0 ohm per square, for which the method above gives about 1.1% at a 36 um
-pitch, still within the 2%. No IR run has confirmed either figure yet.
-Sign-off feeds the grid at the bump positions only, as points on the M9
-straps.
+The bumps form a 36 um checkerboard of 54 ``VDD`` and 54 ``VSS`` bumps, with
+2 ``VDD_PLL`` bumps over the PLL. The drawn M8 and M9 pitch of 12 um raises the
+mesh's resistance to 3.0 ohm per square, for which the method above gives
+about 1.1% at a 36 um pitch. That estimate leaves out the path from the M7
+landings into the partitions' pins, which dominated the first sign-off
+(3.9% on ``top-r6``). With the centre straps and the wider M8 and M9, sign-off
+reads about 1.6% (``runs/top_ir_feed.rst``). Sign-off feeds the grid at the
+bump positions only, as three points on the bump's M9 strap.
 
 ``VDD_PLL`` comes from its two bumps and reaches the PLL's M8 and M9 pins
 through wide plates of its own. The estimated drop at the PLL pins is about

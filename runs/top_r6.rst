@@ -107,6 +107,13 @@ None of the grid's layers below M8 changes the figure, so the partition's
 current does not reach its node through its M6 strap pins in this analysis.
 The cause has not been found, and the drop stays open.
 
+The sweeps above changed layer resistances with ``setResistance``, which the
+solver ignores wherever the platform's RC script has set the layer with
+``set_layer_rc`` (M1 to M7 and every via), so they could not show the cause.
+``runs/top_ir_feed.rst`` finds it in the M6 pin straps between the M7
+landings and the partitions' pin centres, where the solver injects each
+partition's current.
+
 Own checks
 ----------
 

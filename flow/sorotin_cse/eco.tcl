@@ -408,6 +408,24 @@ puts "ECO: finished in [minutes_since $started] min"
 # Clear supply straps that meet end to end
 source $::env(PROJECT_DIR)/flow/sorotin_cse/grid_trim.tcl
 
+# Feed the partitions' pin centres, unless the grid step already did
+# grid_feed.tcl widens every M8 strap from 1.6 to 2.0 um, which marks a grid
+# that has it.
+set fed 0
+foreach swire [[$block findNet VDD] getSWires] {
+  foreach box [$swire getWires] {
+    set layer [$box getTechLayer]
+    if {$layer != "NULL" && [$layer getName] == "M8" && [$box getDY] >= [ord::microns_to_dbu 1.9]} {
+      set fed 1
+    }
+  }
+}
+if {$fed} {
+  puts "ECO: the grid already feeds the partitions' pin centres"
+} else {
+  source $::env(PROJECT_DIR)/flow/sorotin_cse/grid_feed.tcl
+}
+
 # Write the layout and its constraints for the final steps
 # The constraints are copied by content, since a base variant made of links
 # would otherwise pass on the links.

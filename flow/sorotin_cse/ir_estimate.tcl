@@ -1,8 +1,8 @@
 # Static drop on the bump array
 
-# Power per instance is an estimate until the workload's power exists: each
-# partition draws AGENT_MW (four staging SRAMs at 2 mW and its logic), the PLL
-# 3 mW on VDD_PLL, and TOP_MW spreads over the top's cells by area.
+# Each partition draws AGENT_MW (four staging SRAMs at 2 mW and its logic) and
+# the PLL 3 mW on VDD_PLL. The top's cells take their power from IR_POWER, the
+# instance table of a power run, or else share TOP_MW by area.
 source $::env(SCRIPTS_DIR)/load.tcl
 set stage [expr { [info exists ::env(IR_ODB)] ? $::env(IR_ODB) : "3_3_place_gp.odb" }]
 load_design $stage 2_floorplan.sdc
@@ -14,19 +14,28 @@ set top_mw [expr { [info exists ::env(TOP_MW)] ? $::env(TOP_MW) : 15.0 }]
 set pll_mw 3.0
 set supply 0.7
 
-# Set the kit's resistances, per square and per cut
-# M8 and M9 have none in the kit and take M7's, as sign-off does.
-set widths {M1 0.018 M2 0.018 M3 0.018 M4 0.024 M5 0.024 M6 0.032 M7 0.032}
-set per_um {M1 7.04175E-02 M2 4.62311E-02 M3 3.63251E-02 M4 2.03083E-02 M5 1.93005E-02
-            M6 1.18619E-02 M7 1.25311E-02}
-dict for {name width} $widths {
-  [$tech findLayer $name] setResistance [expr { [dict get $per_um $name] * 1000 * $width }]
-}
+# Give M8 and M9 M7's resistance, 0.401 ohm per square, as sign-off does
+# The solver takes a layer's set_layer_rc value wherever there is one, which
+# the platform gives M1 to M7 and the vias, at the values sign-off uses. The
+# database's resistance counts only on M8 and M9, so a change to any other
+# layer must go through set_layer_rc.
 foreach name {M8 M9} {
-  [$tech findLayer $name] setResistance [[$tech findLayer M7] getResistance]
+  [$tech findLayer $name] setResistance [expr { 1.25311E-02 * 1000 * 0.032 }]
 }
-foreach {name ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
-  [$tech findLayer $name] setResistance $ohms
+
+# Read the power of the top's cells from a power run, if given
+# The table (instance, cell, then the total in W last) leaves the partitions at
+# zero, so they keep AGENT_MW.
+set measured [dict create]
+if { [info exists ::env(IR_POWER)] } {
+  set stream [open $::env(IR_POWER)]
+  gets $stream
+  while { [gets $stream line] >= 0 } {
+    set fields [split $line "\t"]
+    dict set measured [lindex $fields 0] [lindex $fields end]
+  }
+  close $stream
+  puts "Power: [dict size $measured] instances read from $::env(IR_POWER)"
 }
 
 # Spread the power over the logic cells
@@ -47,7 +56,9 @@ foreach inst [$block getInsts] {
     set_pdnsim_inst_power -inst [$inst getName] -power [expr { $agent_mw / 1000 }]
   } elseif { [$master getName] == "cse_pll" } {
     set_pdnsim_inst_power -inst [$inst getName] -power [expr { $pll_mw / 1000 }]
-  } elseif { $cell_area > 0 && [draws_power $inst] } {
+  } elseif { [dict exists $measured [string map {\\ {}} [$inst getName]]] } {
+    set_pdnsim_inst_power -inst [$inst getName] -power [dict get $measured [string map {\\ {}} [$inst getName]]]
+  } elseif { [dict size $measured] == 0 && $cell_area > 0 && [draws_power $inst] } {
     set share [expr { double([$master getWidth] * [$master getHeight]) / $cell_area }]
     set_pdnsim_inst_power -inst [$inst getName] -power [expr { $top_mw / 1000 * $share }]
   } else {
@@ -74,26 +85,50 @@ if { $read_points == 0 || $read_points != [regexp -all {\["M9"} $text] } {
   utl::error FLW 940 "Read $read_points of [regexp -all {\["M9"} $text] feed points from bumps.toml"
 }
 
-# Feed each net at its points only, as squares of the strap's width
+# Feed each net at its points only
+# Each point becomes a square as wide as the wire under it, moved into that
+# wire, as sign-off makes them.
 set_pdnsim_net_voltage -net VDD -voltage $supply
 set_pdnsim_net_voltage -net VDD_PLL -voltage $supply
 set_pdnsim_net_voltage -net VSS -voltage 0
-set half [ord::microns_to_dbu 0.8]
 dict for {net points} $sources {
   set port [odb::dbBTerm_create [$block findNet $net] ${net}_bumps]
   $port setSigType [[$block findNet $net] getSigType]
   set pin [odb::dbBPin_create $port]
+  set layers [lsort -unique [lmap point $points { lindex $point 0 }]]
+  set wires {}
+  foreach wire [[$block findNet $net] getSWires] {
+    foreach box [$wire getWires] {
+      if { ![$box isVia] && [[$box getTechLayer] getName] in $layers } {
+        lappend wires $box
+      }
+    }
+  }
   foreach point $points {
     lassign $point layer x y
     set x [ord::microns_to_dbu $x]
     set y [ord::microns_to_dbu $y]
-    odb::dbBox_create $pin [$tech findLayer $layer] [expr { $x - $half }] [expr { $y - $half }] \
-      [expr { $x + $half }] [expr { $y + $half }]
+    set under ""
+    foreach box $wires {
+      if { [[$box getTechLayer] getName] == $layer
+           && [$box xMin] <= $x && $x <= [$box xMax] && [$box yMin] <= $y && $y <= [$box yMax] } {
+        set under $box
+        break
+      }
+    }
+    if { $under == "" } {
+      utl::error FLW 943 "Feed point $point of $net lies on no wire of the net"
+    }
+    set width [expr { min([$under getDX], [$under getDY]) }]
+    set x [expr { min(max($x - $width / 2, [$under xMin]), [$under xMax] - $width) }]
+    set y [expr { min(max($y - $width / 2, [$under yMin]), [$under yMax] - $width) }]
+    odb::dbBox_create $pin [$tech findLayer $layer] $x $y [expr { $x + $width }] [expr { $y + $width }]
   }
   $pin setPlacementStatus FIRM
 }
 
-foreach net {VDD VSS VDD_PLL} {
+set nets [expr { [info exists ::env(IR_NETS)] ? $::env(IR_NETS) : {VDD VSS VDD_PLL} }]
+foreach net $nets {
   set file $::env(REPORTS_DIR)/ir_$net.csv
   analyze_power_grid -net $net -voltage_file $file
   set stream [open $file]

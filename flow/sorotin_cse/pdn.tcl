@@ -238,3 +238,6 @@ dict for {net points} $lines {
 }
 close $stream
 puts "Bumps: [dict get $counts VDD] VDD, [dict get $counts VSS] VSS, [dict get $counts VDD_PLL] VDD_PLL, written to $path"
+
+# Feed the partitions' pin centres and the bump pads
+source $::env(PROJECT_DIR)/flow/sorotin_cse/grid_feed.tcl
