@@ -18,7 +18,7 @@ ORFS_AGENT   = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 ORFS_TOP     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                DESIGN_CONFIG=$(PROJECT)/flow/sorotin_cse/config.mk WORK_HOME=$(TOP_WORK) NUM_CORES=$(NUM_CORES)
 
-.PHONY: flatchecks help lint bench model views-pll agent-synth agent-place agent-check top-synth top-place top-check \
+.PHONY: flatchecks help lint bench model views-pll agent-synth agent-place agent-check top-synth top-place top-check top-feed \
         agent-route agent-eco agent-views top-route top-eco top-views top-final-check top-scan-place-sim \
         early ci-function ci-flow ci signoff clean
 
@@ -107,13 +107,23 @@ TOP_ECO_RES := $(TOP_WORK)/results/asap7/sorotin_cse/eco
 
 top-eco: $(TOP_ECO_RES)/6_final.gds
 
-$(TOP_ECO_RES)/6_final.gds: $(TOP_RES)/6_final.odb flow/sorotin_cse/eco.tcl flow/sorotin_cse/grid_trim.tcl
+$(TOP_ECO_RES)/6_final.gds: $(TOP_RES)/6_final.odb flow/sorotin_cse/eco.tcl flow/sorotin_cse/grid_trim.tcl flow/sorotin_cse/grid_feed.tcl
 	$(ORFS_TOP) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT)/flow/sorotin_cse/eco.tcl RUN_LOG_NAME_STEM=6_eco
 	$(ORFS_TOP) FLOW_VARIANT=eco do-6_report do-gds
 
+# The routed base with the grid feed alone: eco.tcl with no repair round
+TOP_FEED_RES := $(TOP_WORK)/results/asap7/sorotin_cse/feed
+
+top-feed: $(TOP_FEED_RES)/6_final.gds
+
+$(TOP_FEED_RES)/6_final.gds: $(TOP_RES)/6_final.odb flow/sorotin_cse/eco.tcl flow/sorotin_cse/grid_trim.tcl flow/sorotin_cse/grid_feed.tcl
+	$(ORFS_TOP) FLOW_VARIANT=feed ECO_ROUNDS=0 run RUN_SCRIPT=$(PROJECT)/flow/sorotin_cse/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	$(ORFS_TOP) FLOW_VARIANT=feed do-6_report do-gds
+
 # Variant that the views, the final checks and sign-off read: the base layout
-# until a routed ECO of the top routes clean (runs/top_eco.rst)
-TOP_VARIANT ?= base
+# with the grid feed, until a routed ECO of the top routes clean
+# (runs/top_r7.rst)
+TOP_VARIANT ?= feed
 TOP_FINAL   := $(TOP_WORK)/results/asap7/sorotin_cse/$(TOP_VARIANT)
 
 $(TOP_RES)/6_final.gds: top-route ;

@@ -3,10 +3,10 @@ include = ["signoff/sorotin_cse.limits.toml", "flow/sorotin_cse/bumps.toml"]
 design = "design.json"
 patience = 6
 
-# The base layout is signed off until a routed ECO of the top routes clean;
-# -D variant=eco judges the ECO's layout.
+# The routed base with the grid feed (variant feed) is signed off until a
+# routed ECO of the top routes clean; -D variant=eco judges the ECO's layout.
 [vars]
-variant = "base"
+variant = "feed"
 
 [files]
 synth = "build/sorotin_cse/results/asap7/sorotin_cse/base/1_2_yosys.v"
@@ -36,6 +36,8 @@ name = "cse_agent"
 lef = "build/cse_agent/views/cse_agent.lef"
 gds = "build/cse_agent/views/cse_agent.gds"
 lib = { slow = "build/cse_agent/views/cse_agent_slow.lib", typical = "build/cse_agent/views/cse_agent_typical.lib", fast = "build/cse_agent/views/cse_agent_fast.lib" }
+# The partition is signed off by its ECO's own configuration
+report = "build/signoff/cse_agent_eco/report.json"
 
 # Scan ports carry no data in functional mode; the integration notes give them
 # 100 ps outside the block. In shift mode they are tester pins, 1 ns from the

@@ -102,10 +102,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_pre.tcl
 # keep one wire each where the router's grid gives no capacity. Detailed
 # routing is left to clear them (5 rounds leave 154).
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
-# Hold repair on global-route parasitics needed about four buffers a minute
-# for some 2,000 core-link inputs, 30 ps short at most. It is left to the ECO
-# on the routed database.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Repair slew, setup and hold on global-route parasitics before detailed
+# routing. A routed ECO of the same repairs did not route clean in the spine
+# (top-r7: 850 cells, 3,595 router violations), while these 159 cells routed
+# with the rest (top-r8). global_route_pre.tcl sets the hold margin.
+export SKIP_INCREMENTAL_REPAIR = 0
 # ASAP7 has no antenna rules, and repair_antennas clears the router's
 # allowance for congestion, after which the stage stops (EST-0005).
 export SKIP_ANTENNA_REPAIR = 1

@@ -68,9 +68,11 @@ if {[info exists ::env(ECO_HOLD_MARGIN)]} {
 set delay_cell HB1xp67_ASAP7_75t_L
 
 # Limit the rounds
-# Each round's detailed route sweeps the whole die twice, about 180 CPU
-# minutes here however small the change, so ECO_ROUNDS can lower the count.
-set max_rounds 2
+# Each round's detailed route sweeps the whole die, about 40 minutes at 10
+# threads however small the change, and a second round on top-r7 could only
+# resize cells on input paths that it had already failed to repair, so one
+# round is the default. ECO_ROUNDS sets another count.
+set max_rounds 1
 if {[info exists ::env(ECO_ROUNDS)]} {
   set max_rounds $::env(ECO_ROUNDS)
 }
@@ -205,9 +207,16 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
   # Open the routed layout for changes
   global_route -start_incremental
 
+  # Balance the partition clock pins first, so repair sees the final tree
+  if {$round == 1} {
+    source $::env(PROJECT_DIR)/flow/sorotin_cse/eco_clock.tcl
+  }
+
   # Repair slew and capacitance, then setup, then hold
   repair_design -slew_margin 10 -cap_margin 10
-  repair_timing -setup -setup_margin $setup_margin
+  # Removing a buffer joins two routed nets, and the incremental global route
+  # then finds no segment at the joined pin (GRT-0703 on top-r7).
+  repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
   repair_timing -hold -hold_margin $hold_margin -verbose
 
   # Give the endpoints that repair left below zero a delay cell each

@@ -21,3 +21,8 @@ if { [info commands ::global_route_stock] == "" } {
     uplevel 1 [list ::global_route_stock {*}$args]
   }
 }
+
+# Repair hold to 5 ps on global-route parasitics
+# The tree step repairs to HOLD_SLACK_MARGIN (10 ps) on placement estimates;
+# with the routes known, 5 ps leaves 39 endpoints to repair (top-r8).
+set ::env(HOLD_SLACK_MARGIN) 5

@@ -98,8 +98,10 @@ proc add_box { net layer box } {
 # Sign-off ties a hardened block's current to the centres of its supply pins,
 # so the top lands VDD and VSS straps right beside that centre line, two of
 # each net side by side. They are 0.544 um wide, the widest in M7's width
-# table, span the partition and meet every M6 pin and M8 strap they cross.
+# table, span the partition's pin straps and meet every M6 pin and M8 strap
+# they cross.
 set pair_width [to_dbu 0.544]
+set strap_end [to_dbu 0.5]
 set pair_gap [to_dbu 0.1]
 set pair_count 2
 set partitions 0
@@ -165,8 +167,16 @@ foreach inst [$block getInsts] {
     }
   }
   set east_net [expr { $west_net == "VDD" ? "VSS" : "VDD" }]
-  set y1 [$bound yMin]
-  set y2 [$bound yMax]
+  # Span the pin straps only: top-level wires reach the partition's edge pins
+  # on M7 (top-r7: spine_up_valid[4] at u_agent4's inner edge).
+  set pin_ys {}
+  foreach net {VDD VSS} {
+    foreach pin [dict get $pins $net] {
+      lappend pin_ys [lindex $pin 1] [lindex $pin 3]
+    }
+  }
+  set y1 [expr { [tcl::mathfunc::min {*}$pin_ys] - $strap_end }]
+  set y2 [expr { [tcl::mathfunc::max {*}$pin_ys] + $strap_end }]
   set straps {}
   for { set index 0 } { $index < $pair_count } { incr index } {
     set inner [expr { $pair_gap / 2 + $index * ($pair_width + $pair_gap) }]
@@ -215,6 +225,23 @@ if { $partitions == 0 } {
   utl::error FLW 991 "No partition found"
 }
 
+# Keep the PLL's region for its own supplies
+# The PLL's pins and the straps over it and 13 um around it belong to the PLL,
+# as in pdn.tcl. Its pin shapes are no special wires, so the region stands in
+# for them (top-r7: a widened strap met VDD_PLL).
+set pll_reach [to_dbu 13]
+set pll_region {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] == "cse_pll" } {
+    set box [$inst getBBox]
+    set pll_region [list [expr { [$box xMin] - $pll_reach }] [expr { [$box yMin] - $pll_reach }] \
+      [expr { [$box xMax] + $pll_reach }] [expr { [$box yMax] + $pll_reach }]]
+  }
+}
+if { $pll_region == {} } {
+  utl::error FLW 995 "No PLL found"
+}
+
 # Widen the M8 and M9 straps
 # These layers carry only supplies. Each 1.6 um strap grows evenly to 2.0 um
 # on M8 (its widest wire) and to 3.2 um on M9, and stays 1.0 um from any other
@@ -230,11 +257,12 @@ foreach {layer wide_width} [list M8 [to_dbu 2.0] M9 [to_dbu 3.2]] {
   }
   foreach net {VDD VSS} {
     set foreign [concat {*}[lmap name {VDD VSS VDD_PLL} { expr { $name == $net ? {} : [dict get $boxes $name] } }]]
+    lappend foreign $pll_region
     foreach strap [dict get $boxes $net] {
       lassign $strap x1 y1 x2 y2
       set vertical [expr { $layer == "M9" }]
       set across [expr { $vertical ? $x2 - $x1 : $y2 - $y1 }]
-      if { $across != $strap_width } {
+      if { $across != $strap_width || [overlap $strap $pll_region] } {
         continue
       }
       set grow [expr { ($wide_width - $strap_width) / 2 }]
@@ -291,6 +319,7 @@ set twin_shift [to_dbu 3]
 set twins 0
 foreach net {VDD VSS} {
   set foreign [concat {*}[lmap name {VDD VSS VDD_PLL} { expr { $name == $net ? {} : [supply_boxes $name M8] } }]]
+  lappend foreign $pll_region
   set own_m7 [supply_boxes $net M7]
   set own_m9 [supply_boxes $net M9]
   foreach strap [supply_boxes $net M8] {
