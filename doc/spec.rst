@@ -859,28 +859,29 @@ In test mode both roots carry ``test_clk``. The core root's tree holds the
 partitions' insertion delay and the reference root's does not, so without
 help the reference root's registers would be clocked some 270 ps earlier at
 FF, and every path between the roots (the crossings of the register file)
-would miss hold. The clock tree hook therefore puts a chain of ``HB4xp67``
-delay cells in front of the reference multiplexer's test input, which no
-functional clock passes, until the two roots' mean test clock arrivals at FF
-are within one cell (about 40 ps) of each other. In run ``top-r6`` seven cells
-brought the reference root from 129 ps to 409 ps against the core root's
-403 ps. The remaining paths between the roots are repaired for hold like any
-other. Only shift is timed in test mode. Capture cycles see the same balanced
-roots but are not timed.
+would miss hold. The clock tree hook therefore puts a chain of the tree's own
+``BUFx12`` in front of the reference multiplexer's test input, which no
+functional clock passes, until the two roots' mean test clock arrivals at SS
+are within half a buffer of each other. Delay cells balanced at FF in run
+``top-r6`` left the reference root 285 ps late at SS; in run ``top-r7`` twenty
+buffers bring it to 667.9 ps against the core root's 671.3 ps at SS (397.2
+and 404.6 ps at FF). The remaining paths between the roots are repaired for
+hold like any other. Only shift is timed in test mode. Capture cycles see the
+same balanced roots but are not timed.
 
 Targets and results
 -------------------
 
-The partition has been taken to GDS twice. After run 2 and its hold ECO it
-passes every sign-off check but the mutant bar: +10.8 ps setup at SS, +5.1 ps
-hold at FF, DRC, LVS, routing, equivalence, crossings, 0.51% static drop and
-38.2 ps of skew. The top (run ``top-r6``) is routed with no router
-violation and has run the whole sign-off: it passes DRC, equivalence, the
-function checks and power (223.7 mW), and misses setup on its W data outputs
-(-339 ps), hold on two core-link inputs (-12.4 ps) and in shift (-71.6 ps),
-the slew limit, flat skew (122.6 ps) and the drop at the partitions' supply
-nodes (3.9%). The table below keeps the figures of the runs named in it. The
-README and the run records carry the later ones.
+The partition has been taken to GDS twice. Its ECO's own configuration
+passes every sign-off check (SIGNOFF PASS): +10.8 ps setup at SS, +5.1 ps
+hold at FF, DRC, LVS, routing, equivalence, crossings, 0.51% static drop,
+38.2 ps of skew and 26 of 30 mutants. The top (run ``top-r8``, variant
+``feed``) is routed with no router violation and has run the whole sign-off:
+it passes DRC, LVS, routing, equivalence, the function checks, the static
+drop (1.57%) and power (223.5 mW), and misses setup from ``axi_arready``
+(-25.1 ps) and on one W data output (-0.4 ps), hold by up to 9.0 ps, the slew
+limit on 201 pins at SS and flat skew (115.7 ps). The table below keeps the figures
+of the runs named in it. The README and the run records carry the later ones.
 
 .. list-table::
    :header-rows: 1

@@ -14,3 +14,8 @@ top-r5,ea991f8,sorotin_cse,detailed route,+2.8,,-49.1,11,1071,,,half of W and R 
 agent-eco-frozen,f111668,cse_agent,signoff,+10.8,0,+5.08,0,0,10881,26809,own configuration with a [frozen] table: 28 checks pass; mutants 25/30 open
 top-r6,4dc6383,sorotin_cse,signoff base,-5.6,-5.6,-12.4,59,0,145066,255057,inputs in the spine; root multiplexers locked; test roots balanced by 7 HB4xp67; W outputs -339 ps; drop 3.9%
 top-eco-r6,424d650,sorotin_cse,routed ECO,-147.2,,-15.0,,1317,,,one round at a 20 ps hold margin: 6932 cells; 43 slew pins; router stuck at 1317 violations in the spine's east end; not signed off
+agent-eco-signoff,4d88ded,cse_agent,signoff,+10.8,0,+5.08,0,0,10881,26809,whole signoff run of signoff/cse_agent_eco.toml: SIGNOFF PASS (30 checks); mutants 26 of 30 with the down-link reset check
+top-r7-place,e6bb673,sorotin_cse,placement,+4.8,0,,,,,,spine cells out of the partition rows; setup repair at placement (top-r6 -357.8)
+top-r7,e6bb673,sorotin_cse,signoff base,-31.0,-671.3,-11.1,132,0,145066,,partition clock H-tree; test roots balanced by 20 BUFx12 at SS; output setup -55.9 (1); 323 slew pins; drop 3.90% without the feed
+top-eco-r7,16a707e,sorotin_cse,routed ECO,-44.3,,+3.6,,3595,,,one round at a 5 ps hold margin: 850 cells; router stalled at 3595 violations along the spine; not signed off
+top-r8,33f1651,sorotin_cse,signoff feed,-25.1,-488.5,-9.0,,0,145066,252776,top-r7's tree; repair at global route (159 cells) then routing with 0 violations; grid feed after routing; drop 1.57%; 201 slew pins; output setup -0.4 (1)
