@@ -202,7 +202,11 @@ ci:
 
 # Full sign-off of every level
 # Every check runs, whatever an earlier step gave, and the verdicts close the
-# run. A build step waits for the build that it needs.
+# run. A build step waits for the build that it needs. Steps that share no
+# input run side by side: the top's synthesis (its partitions are black boxes)
+# beside the partition's build, the partition's sign-off and checks beside the
+# top's build, and the top's sign-off (with the checks that read its folder)
+# beside the top's other checks. Each flow call keeps NUM_CORES threads.
 SIGNOFF_OUT := $(BUILD)/signoff
 VERDICTS    := $(SIGNOFF_OUT)/verdicts.txt
 
@@ -227,23 +231,26 @@ signoff_step = echo "signoff: === $(1)"; \
 signoff:
 	@rm -rf $(SIGNOFF_OUT)/logs $(VERDICTS)
 	@mkdir -p $(SIGNOFF_OUT)/logs
-	@$(call signoff_step,build-cse_agent,$(SUBMAKE) agent-eco)
-	@$(call signoff_step,views-cse_agent,$(SUBMAKE) agent-views,build-cse_agent)
-	@$(call signoff_step,build-sorotin_cse,$(SUBMAKE) $(TOP_FINAL)/6_final.gds $(if $(filter 1,$(BUILD_TOP_ECO)),top-eco),views-cse_agent)
-	@$(call signoff_step,views-sorotin_cse,$(SUBMAKE) top-views,build-sorotin_cse)
-	@$(call signoff_step,signoff-cse_agent_eco,signoff run signoff/cse_agent_eco.toml --out $(SIGNOFF_OUT)/cse_agent_eco)
-	@$(call signoff_step,signoff-sorotin_cse,signoff run signoff/sorotin_cse.toml -D variant=$(TOP_VARIANT) --out $(SIGNOFF_OUT)/sorotin_cse)
-	@$(call signoff_step,floorplan-cse_agent,$(AGENT_FLOORPLAN_CHECK))
-	@$(call signoff_step,slvt-cse_agent,$(AGENT_SLVT_CHECK))
-	@$(call signoff_step,skew-cse_agent,$(AGENT_SKEW_CHECK))
-	@$(call signoff_step,scan-cse_agent,$(AGENT_SCAN_CHECK))
-	@$(call signoff_step,floorplan-sorotin_cse,$(TOP_FLOORPLAN_CHECK))
-	@$(call signoff_step,slvt-both-levels,$(SLVT_CHECK))
-	@$(call signoff_step,scan-sorotin_cse,$(TOP_SCAN_CHECK))
-	@$(call signoff_step,flat-timing,$(FLAT_TIMING_CHECK))
-	@$(call signoff_step,flat-skew,$(FLAT_SKEW_CHECK))
-	@$(call signoff_step,pll-supply-drop,$(PLL_DROP_CHECK))
-	@$(call signoff_step,four-state,$(XCHECK))
+	@( $(call signoff_step,synth-sorotin_cse,$(SUBMAKE) top-synth) ) & synth=$$!; \
+	$(call signoff_step,build-cse_agent,$(SUBMAKE) agent-eco); \
+	$(call signoff_step,views-cse_agent,$(SUBMAKE) agent-views,build-cse_agent); \
+	wait $$synth; \
+	( $(call signoff_step,signoff-cse_agent_eco,signoff run signoff/cse_agent_eco.toml --out $(SIGNOFF_OUT)/cse_agent_eco); \
+	  $(call signoff_step,floorplan-cse_agent,$(AGENT_FLOORPLAN_CHECK)); \
+	  $(call signoff_step,slvt-cse_agent,$(AGENT_SLVT_CHECK)); \
+	  $(call signoff_step,skew-cse_agent,$(AGENT_SKEW_CHECK)); \
+	  $(call signoff_step,scan-cse_agent,$(AGENT_SCAN_CHECK)) ) & agent=$$!; \
+	$(call signoff_step,build-sorotin_cse,$(SUBMAKE) $(TOP_FINAL)/6_final.gds $(if $(filter 1,$(BUILD_TOP_ECO)),top-eco),views-cse_agent); \
+	$(call signoff_step,views-sorotin_cse,$(SUBMAKE) top-views,build-sorotin_cse); \
+	( $(call signoff_step,signoff-sorotin_cse,signoff run signoff/sorotin_cse.toml -D variant=$(TOP_VARIANT) --out $(SIGNOFF_OUT)/sorotin_cse); \
+	  $(call signoff_step,flat-timing,$(FLAT_TIMING_CHECK)); \
+	  $(call signoff_step,flat-skew,$(FLAT_SKEW_CHECK)); \
+	  $(call signoff_step,pll-supply-drop,$(PLL_DROP_CHECK)) ) & top=$$!; \
+	$(call signoff_step,floorplan-sorotin_cse,$(TOP_FLOORPLAN_CHECK)); \
+	$(call signoff_step,slvt-both-levels,$(SLVT_CHECK)); \
+	$(call signoff_step,scan-sorotin_cse,$(TOP_SCAN_CHECK)); \
+	$(call signoff_step,four-state,$(XCHECK)); \
+	wait $$agent; wait $$top
 	@echo "signoff: verdicts (logs in $(SIGNOFF_OUT)/logs)"; \
 	cat $(VERDICTS); \
 	failed=$$(awk '$$2 != "PASS"' $(VERDICTS) | wc -l); \
