@@ -70,6 +70,7 @@ module cse_tb;
   int dn_bad_lines [AGENTS];
   bit fault_moved [AGENTS];
   int fault_cycle [AGENTS];
+  int save_lines_shown [AGENTS];
 
   // Memory port
   logic                 axi_awvalid;
@@ -412,7 +413,8 @@ module cse_tb;
       .last_resume_cycle (resume_cycle[core]),
       .dn_bad_lines      (dn_bad_lines[core]),
       .fault_moved       (fault_moved[core]),
-      .fault_cycle       (fault_cycle[core])
+      .fault_cycle       (fault_cycle[core]),
+      .save_lines_shown  (save_lines_shown[core])
     );
     assign dn_shmem_moved[core] = dn_valid[core] && dn_ready[core] && restore[core] && dn_kind[core] == KIND_SHMEM;
     assign line_faults[core] = up_valid[core] && up_ready[core] && up_bad[core] && quiesce[core];
@@ -934,6 +936,13 @@ module cse_tb;
       if (commits[core] != commits_before[core] + 1 || !up_finished[core] || up_sent[core] != STREAM_LINES_TB)
         fail($sformatf("%s: core %0d saw %0d commits and sent %0d lines", what, core,
                        commits[core] - commits_before[core], up_sent[core]));
+
+    // Check that every barrier and warp line passed over dn_data on its way to the memory port
+    for (int core = 0; core < AGENTS; core++)
+      if (save_lines_shown[core] != STATE_LINES)
+        fail($sformatf("%s: core %0d showed %0d of its %0d barrier and warp lines on dn_data during the save", what,
+                       core, save_lines_shown[core], STATE_LINES));
+
     for (int slot = 0; slot < AGENTS; slot++) begin
       digest = u_memory.slot_digest(slot);
       expected = image_digest[(seed - 1) * 64 + remap_now[slot] * 8 + slot];

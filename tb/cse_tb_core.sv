@@ -54,7 +54,8 @@ module cse_tb_core
   output int                   last_resume_cycle,
   output int                   dn_bad_lines,
   output bit                   fault_moved,
-  output int                   fault_cycle
+  output int                   fault_cycle,
+  output int                   save_lines_shown
 );
 
   bit          keep_going;
@@ -72,6 +73,22 @@ module cse_tb_core
   logic [1:0]  dn_kind_held;
   logic        dn_last_held;
   bit          restore_was_high;
+
+  // Payload while dn_valid is low
+  localparam int FRAME_NONE    = 0;
+  localparam int FRAME_SAVE    = 1;
+  localparam int FRAME_RESTORE = 2;
+  localparam int QUIET_EDGES   = 3;
+
+  logic [LINE_BITS-1:0]   save_line [STATE_LINES];
+  int                     save_line_seed;
+  logic [LINE_BITS-1:0]   restore_line [STREAM_LINES_TB];
+  int                     restore_line_source;
+  int                     restore_line_seed;
+  logic [STATE_LINES-1:0] save_shown;
+  int                     quiet_edges;
+  int                     last_frame;
+  bit                     quiesce_before;
 
   initial begin
     keep_going = $test$plusargs("keep_going");
@@ -102,6 +119,13 @@ module cse_tb_core
     resume_seen = 0;
     dn_hold = 0;
     restore_was_high = 0;
+    save_line_seed = -1;
+    restore_line_source = -1;
+    restore_line_seed = -1;
+    save_shown = '0;
+    quiet_edges = 0;
+    last_frame = FRAME_NONE;
+    quiesce_before = 0;
   end
 
   task automatic fail(input string text);
@@ -298,6 +322,111 @@ module cse_tb_core
     end
     restore_was_high = restore;
     dn_ready <= (dn_gap_percent == 0) || (next_random(100) >= dn_gap_percent);
+  end
+
+  // Down-link payload while dn_valid is low
+  assign save_lines_shown = $countones(save_shown);
+
+  function automatic int save_match(input logic [LINE_BITS-1:0] data);
+    for (int i = 0; i < STATE_LINES; i++)
+      if (data == save_line[i])
+        return i;
+    return -1;
+  endfunction
+
+  function automatic int restore_match(input logic [LINE_BITS-1:0] data);
+    if (expect_source < 0)
+      return -1;
+    for (int i = 0; i < STREAM_LINES_TB; i++)
+      if (data == restore_line[i])
+        return i;
+    return -1;
+  endfunction
+
+  // Count core edges since both framing levels were last high
+  always @(posedge clk) begin
+    if (quiesce || restore)
+      quiet_edges = 0;
+    else if (quiet_edges < QUIET_EDGES)
+      quiet_edges++;
+  end
+
+  // Sample between edges, where the payload registers have settled
+  always @(negedge clk) begin
+    int  index;
+    bit  save_side;
+    bit  restore_side;
+    bit  known;
+
+    // Refresh the expected lines when the settings change
+    if (seed != save_line_seed) begin
+      for (int i = 0; i < STATE_LINES; i++)
+        save_line[i] = line_data(core_id, i, seed);
+      save_line_seed = seed;
+    end
+    if (expect_source >= 0 && (expect_source != restore_line_source || expect_seed != restore_line_seed)) begin
+      for (int i = 0; i < STREAM_LINES_TB; i++)
+        restore_line[i] = line_data(expect_source, i, expect_seed);
+      restore_line_source = expect_source;
+      restore_line_seed = expect_seed;
+    end
+
+    // Follow the frames
+    if (quiesce && !quiesce_before)
+      save_shown = '0;
+    quiesce_before = quiesce;
+    if (restore)
+      last_frame = FRAME_RESTORE;
+    else if (quiesce)
+      last_frame = FRAME_SAVE;
+    save_side = quiesce || (!restore && last_frame == FRAME_SAVE);
+    restore_side = restore || (!quiesce && last_frame == FRAME_RESTORE);
+
+    if (!quiesce && !restore && quiet_edges >= QUIET_EDGES) begin
+      // Expect zero from the third edge after the frame fell, as after a reset
+      if (dn_data != '0 || dn_kind != '0 || dn_last)
+        fail($sformatf("down-link payload not zero %0d core edges after quiesce and restore fell: %s", quiet_edges,
+                       $sformatf("data %h kind %0d last %b", dn_data, dn_kind, dn_last)));
+    end else if (!dn_valid && last_frame != FRAME_NONE) begin
+      // Keep kind and last at zero through a save
+      if (quiesce && (dn_kind != '0 || dn_last))
+        fail($sformatf("dn_kind %0d dn_last %b with dn_valid low during a save, both must stay zero", dn_kind,
+                       dn_last));
+
+      // Expect each barrier and warp line of the save once, for one cycle
+      known = dn_data == '0;
+      if (!known && save_side) begin
+        index = save_match(dn_data);
+        if (index >= 0) begin
+          known = 1;
+          if (save_shown[index])
+            fail($sformatf("barrier or warp line %0d of the save (seed %0d) on dn_data again with dn_valid low", index,
+                           seed));
+          save_shown[index] = 1;
+        end
+      end
+
+      // Let only a line that has not moved stay after restore falls
+      if (!known && restore_side) begin
+        index = restore_match(dn_data);
+        if (index >= 0) begin
+          known = 1;
+          if (!restore && down_position(index) < dn_taken)
+            fail($sformatf("down-link line %0d (stream line %0d) on dn_data %0d core edges after restore fell, %s",
+                           down_position(index), index, quiet_edges,
+                           $sformatf("but it had moved (%0d lines taken)", dn_taken)));
+        end
+      end
+
+      // Reject any other core's state
+      if (!known && !save_side)
+        known = save_match(dn_data) >= 0;
+      if (!known)
+        fail($sformatf("dn_data %h with dn_valid low is no barrier or warp line of this core's save (seed %0d)%s",
+                       dn_data, seed, expect_source >= 0 && restore_side
+                       ? $sformatf(" nor a line of its restore stream (core %0d seed %0d)", expect_source, expect_seed)
+                       : string'("")));
+    end
   end
 
 endmodule

@@ -76,6 +76,13 @@ package cse_tb_pkg;
     return position - SHMEM_LINES;
   endfunction
 
+  // Down-link position of stream line i
+  function automatic int down_position(input int index);
+    if (index < STATE_LINES)
+      return SHMEM_LINES + index;
+    return index - STATE_LINES;
+  endfunction
+
   // Fold one line into an FNV-1a digest
   function automatic logic [63:0] digest_step(input logic [63:0] value, input logic [255:0] line);
     logic [63:0] result;
