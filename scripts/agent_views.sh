@@ -23,27 +23,56 @@ echo "Writing the views of $design from $results into $views"
 rm -rf "$views"
 mkdir -p "$views"
 
+# Run one session on the final layout, and stop on its errors
+flow() {
+  make --no-print-directory -f "$flow_home/Makefile" \
+    DESIGN_CONFIG="$root/flow/$design/config.mk" WORK_HOME="$work" FLOW_VARIANT="$variant" NUM_CORES="$cores" "$@"
+}
+session() {
+  local script=$1 stem=$2 status=0
+  flow run RUN_SCRIPT="$script" RUN_LOG_NAME_STEM="$stem" > /dev/null || status=$?
+  if [ "$status" -ne 0 ] || grep -qE "^(\[ERROR|Error)" "$logs/$stem.log"; then
+    grep -E "^(\[ERROR|Error)" "$logs/$stem.log" || true
+    echo "VIEWS FAIL: $stem ended with status $status, see $logs/$stem.log"
+    exit 1
+  fi
+}
+
 # Write each corner's model in its own session, the abstract with the typical one
 for corner in slow typical fast; do
   start=$SECONDS
-  VIEW_CORNER=$corner VIEWS_DIR=$views make --no-print-directory -f "$flow_home/Makefile" \
-    DESIGN_CONFIG="$root/flow/$design/config.mk" WORK_HOME="$work" FLOW_VARIANT="$variant" NUM_CORES="$cores" \
-    run RUN_SCRIPT="$root/flow/$design/views.tcl" RUN_LOG_NAME_STEM="views_$corner" > /dev/null
-  if grep -qE "^(\[ERROR|Error)" "$logs/views_$corner.log"; then
-    grep -E "^(\[ERROR|Error)" "$logs/views_$corner.log"
-    echo "VIEWS FAIL: errors in $logs/views_$corner.log"
-    exit 1
-  fi
+  VIEW_CORNER=$corner VIEWS_DIR=$views session "$root/flow/$design/views.tcl" "views_$corner"
   grep -E "^(worst slack|Insertion delay|Abstract:|Wrote)" "$logs/views_$corner.log" || true
   echo "Wrote the $corner view in $((SECONDS - start)) s"
 done
 
-# Copy the netlist, layout and mode constraints
+# Find the typical libraries that the netlist links to
+cells=$(flow print-TC_NLDM_LIB_FILES | sed -n 's/^TC_NLDM_LIB_FILES: //p')
+blocks=$(flow print-ADDITIONAL_LIBS | sed -n 's/^ADDITIONAL_LIBS: //p')
+read -ra typical <<< "$cells $blocks"
+if [ -z "$cells" ]; then
+  echo "VIEWS FAIL: the flow gives no typical cell libraries"
+  exit 1
+fi
+for library in "${typical[@]}"; do
+  if [ ! -s "$library" ]; then
+    echo "VIEWS FAIL: typical library $library not found"
+    exit 1
+  fi
+done
+echo "Typical libraries: ${#typical[@]}"
+
+# Write each mode's constraints in its own session, resolved on the typical corner
+for mode in func shift; do
+  start=$SECONDS
+  VIEW_MODE=$mode VIEWS_DIR=$views VIEW_LIBERTY="${typical[*]}" session "$root/flow/common/views_sdc.tcl" "views_sdc_$mode"
+  grep -E "^(Clocks in|Wrote)" "$logs/views_sdc_$mode.log" || true
+  echo "Wrote the $mode constraints in $((SECONDS - start)) s"
+done
+
+# Copy the netlist and layout
 cp "$results/6_final.v" "$views/$design.v"
 cp "$results/6_final.gds" "$views/$design.gds"
-for mode in func shift; do
-  cp "$root/constraints/${design}_$mode.sdc" "$views/${design}_$mode.sdc"
-done
 
 # Give the parasitics each corner's name
 # The kit's extraction rules (rcx_patterns.rules) hold one corner, so the
@@ -54,4 +83,5 @@ ln -f "$views/${design}_typical.spef" "$views/${design}_fast.spef"
 echo "Parasitics: one extraction with the kit's single rule set, under the slow, typical and fast names"
 
 # Read every view back
-"${PYTHON_EXE:-python3}" "$root/scripts/check_views.py" --design "$design" --views "$views" --results "$results"
+"${PYTHON_EXE:-python3}" "$root/scripts/check_views.py" --design "$design" --views "$views" --results "$results" \
+  --liberty "${typical[@]}"

@@ -19,6 +19,12 @@ MODES = ("func", "shift")
 BLOCKS = {"sorotin_cse": ["cse_agent"], "cse_agent": []}
 TIMEOUT_S = 900
 
+ROOT = Path(__file__).resolve().parent.parent
+# Commands of the sign-off helper that the project's constraints source
+HELPER = re.compile(r"(?<!\w)sdc\.tcl|at_mean_arrival|mean_clock_arrival|clock_arrival")
+SOURCE = re.compile(r"(?:^|[;\[{])\s*source\s")
+CLOCK = re.compile(r"^\s*create_(?:generated_)?clock\s")
+
 SESSION = r"""
 read_lef {tech}
 if {{[catch {{read_lef {lef}}} message]}} {{
@@ -65,6 +71,25 @@ foreach {{corner library}} {{{libraries}}} {{
   }}
   puts "LIBERTY $corner $bits [llength $unknown] [lrange $unknown 0 4]"
 }}
+puts "SESSION DONE"
+"""
+
+SDC_SESSION = r"""
+foreach library {{{libraries}}} {{
+  read_liberty $library
+}}
+read_verilog {netlist}
+link_design {design}
+puts "SDC BEGIN"
+if {{[catch {{read_sdc {sdc}}} message]}} {{
+  puts "FAIL read_sdc: $message"
+}}
+puts "SDC END"
+set names {{}}
+foreach clock [all_clocks] {{
+  lappend names [get_name $clock]
+}}
+puts "SDC clocks [llength $names] [lsort $names]"
 puts "SESSION DONE"
 """
 
@@ -149,40 +174,44 @@ def check_text(check, results):
         library = check.path(f"_{corner}.lib")
         if not library.read_text(errors="replace").rstrip().endswith("}"):
             check.fail(f"{library.name}: the library group is not closed")
-    for mode in MODES:
-        sdc = check.path(f"_{mode}.sdc")
-        source = Path(__file__).resolve().parent.parent / "constraints" / sdc.name
-        if sha256(sdc) != sha256(source):
-            check.fail(f"{sdc.name} differs from constraints/{sdc.name}")
     if results:
         for suffix, name in ((".v", "6_final.v"), (".gds", "6_final.gds"), ("_typical.spef", "6_final.spef")):
             if sha256(check.path(suffix)) != sha256(results / name):
                 check.fail(f"{design}{suffix} differs from {results / name}")
     if len(check.failures) == before:
-        print(f"  netlist, parasitics ({nets} nets), abstract, Liberty and constraints are whole", flush=True)
+        print(f"  netlist, parasitics ({nets} nets), abstract and Liberty are whole", flush=True)
+
+
+def run_session(check, script, tool="openroad"):
+    """Output of a session of SCRIPT in OpenROAD or OpenSTA (sta), or None when it failed"""
+    name = {"openroad": "OpenROAD", "sta": "OpenSTA"}[tool]
+    with tempfile.NamedTemporaryFile("w", suffix=".tcl", prefix="check_views_", delete=False) as handle:
+        handle.write(script)
+    try:
+        result = subprocess.run([tool, "-exit", "-no_init", "-no_splash", "-threads", "1", handle.name],
+                                capture_output=True, text=True, timeout=TIMEOUT_S)
+    except (OSError, subprocess.TimeoutExpired) as error:
+        check.fail(f"{name} session did not run: {error}")
+        return None
+    finally:
+        os.unlink(handle.name)
+    output = result.stdout + result.stderr
+    for line in output.splitlines():
+        if line.startswith("FAIL ") or "[ERROR" in line or line.startswith("Error"):
+            check.fail(f"{name}: {line.removeprefix('FAIL ')}")
+    if result.returncode != 0 or "SESSION DONE" not in output:
+        check.fail(f"{name} session ended with {result.returncode} before its end")
+        return None
+    return output
 
 
 def check_openroad(check):
     """LEF and Liberty through OpenROAD's own readers"""
     design = check.design
     libraries = " ".join(f"{corner} {check.path(f'_{corner}.lib')}" for corner in CORNERS)
-    script = SESSION.format(tech=TECH_LEF, lef=check.path(".lef"), design=design, libraries=libraries)
-    with tempfile.NamedTemporaryFile("w", suffix=".tcl", prefix="check_views_", delete=False) as handle:
-        handle.write(script)
-    try:
-        result = subprocess.run(["openroad", "-exit", "-no_init", "-no_splash", "-threads", "1", handle.name],
-                                capture_output=True, text=True, timeout=TIMEOUT_S)
-    except (OSError, subprocess.TimeoutExpired) as error:
-        check.fail(f"OpenROAD session did not run: {error}")
-        return
-    finally:
-        os.unlink(handle.name)
-    output = result.stdout + result.stderr
-    for line in output.splitlines():
-        if line.startswith("FAIL ") or "[ERROR" in line or line.startswith("Error"):
-            check.fail(f"OpenROAD: {line.removeprefix('FAIL ')}")
-    if result.returncode != 0 or "SESSION DONE" not in output:
-        check.fail(f"OpenROAD session ended with {result.returncode} before its end")
+    output = run_session(check, SESSION.format(tech=TECH_LEF, lef=check.path(".lef"), design=design,
+                                               libraries=libraries))
+    if output is None:
         return
     figures = dict(re.findall(r"^LEF (\w+) (.*)$", output, re.M))
     expected_bits = port_bits(check.path(".v"), design)
@@ -204,6 +233,50 @@ def check_openroad(check):
         if signal >= 0 and bits < signal:
             check.fail(f"{design}_{corner}.lib has {bits} pins, the abstract {signal} signal pins")
         print(f"  {design}_{corner}.lib read: {bits} pin bits", flush=True)
+
+
+def check_sdc(check, libraries):
+    """Each mode's constraints stand alone: written from their own file, no helper, read clean on the netlist"""
+    design = check.design
+    for mode in MODES:
+        sdc = check.path(f"_{mode}.sdc")
+        before = len(check.failures)
+        lines = sdc.read_text(errors="replace").splitlines()
+        origin = f"constraints/{design}_{mode}.sdc"
+        header = re.fullmatch(r"# Generated by (\S+) from (\S+)", lines[0]) if lines else None
+        if not header:
+            check.fail(f"{sdc.name}: no header naming the script and constraint file it was generated from")
+        elif header.group(2) != origin or not (ROOT / origin).is_file():
+            check.fail(f"{sdc.name}: generated from {header.group(2)}, expected {origin}")
+        elif not (ROOT / header.group(1)).is_file():
+            check.fail(f"{sdc.name}: generated by {header.group(1)}, which the project does not hold")
+        for number, line in enumerate(lines, 1):
+            if SOURCE.search(line):
+                check.fail(f"{sdc.name} line {number} sources a file: {line.strip()}")
+            elif HELPER.search(line):
+                check.fail(f"{sdc.name} line {number} needs the sign-off helper: {line.strip()}")
+        written = sum(1 for line in lines if CLOCK.match(line))
+
+        # Read it in a bare OpenSTA session on the level's netlist
+        output = run_session(check, SDC_SESSION.format(libraries=" ".join(str(path) for path in libraries),
+                                                       netlist=check.path(".v"), design=design, sdc=sdc), "sta")
+        if output is None:
+            continue
+        # An object that the netlist lacks fails, and OpenSTA's other remarks are shown
+        reading = output.split("SDC BEGIN", 1)[-1].split("SDC END", 1)[0]
+        for line in reading.splitlines():
+            if "[WARNING" in line or line.startswith("Warning"):
+                if "not found" in line:
+                    check.fail(f"{sdc.name}: {line.strip()}")
+                else:
+                    print(f"  note: {line.strip()}", flush=True)
+        found = re.search(r"^SDC clocks (\d+) ?(.*)$", output, re.M)
+        clocks = int(found.group(1)) if found else 0
+        if clocks == 0 or clocks != written:
+            check.fail(f"{sdc.name}: {clocks} clocks read back, {written} created in the file")
+        if len(check.failures) == before:
+            print(f"  {sdc.name} read on {check.path('.v').name}: {clocks} clock{'s' if clocks > 1 else ''} "
+                  f"({found.group(2)}), from {origin}, no helper call", flush=True)
 
 
 def check_gds(check):
@@ -240,6 +313,8 @@ def main():
     parser.add_argument("--design", required=True, choices=sorted(BLOCKS))
     parser.add_argument("--views", type=Path, required=True)
     parser.add_argument("--results", type=Path, help="final layout's folder, whose files the copies must equal")
+    parser.add_argument("--liberty", type=Path, nargs="+", required=True,
+                        help="typical libraries that the netlist links to, for reading the constraints back")
     args = parser.parse_args()
     check = Checker(args.design, args.views)
     start = time.time()
@@ -256,11 +331,15 @@ def main():
             check.fail(f"{path.name} missing or empty")
     if not TECH_LEF.is_file():
         check.fail(f"{TECH_LEF} not found")
+    for library in args.liberty:
+        if not library.is_file():
+            check.fail(f"typical library {library} not found")
 
     # Read each one back
     if not check.failures:
         check_text(check, args.results)
         check_openroad(check)
+        check_sdc(check, args.liberty)
         check_gds(check)
     if check.failures:
         print(f"VIEWS FAIL: {args.design}, {len(check.failures)} problems")

@@ -23,9 +23,50 @@ read_liberty $::env(PLL_VIEWS)/$pll_lib
 read_db $::env(RESULTS_DIR)/6_final.odb
 read_spef $::env(RESULTS_DIR)/6_final.spef
 
-# Read the functional constraints against the built tree
+# Read the functional constraints against the built tree, clock ports undriven
+# write_timing_model would count a clock port's driving cell into every arc of
+# its clock, so set_driving_cell skips the clock ports while the SDC is read.
+set clock_ports {clk_ref test_clk}
+rename set_driving_cell set_driving_cell_all
+proc set_driving_cell {args} {
+  set ports {}
+  foreach port [lindex $args end] {
+    if {[get_name $port] ni $::clock_ports} {
+      lappend ports $port
+    }
+  }
+  if {[llength $ports]} {
+    set_driving_cell_all {*}[lrange $args 0 end-1] $ports
+  }
+}
 set ::clock_tree_built 1
 source $::env(PROJECT_DIR)/constraints/sorotin_cse_func.sdc
+rename set_driving_cell {}
+rename set_driving_cell_all set_driving_cell
+
+# Report the driving cells as the model sees them
+set constraints $::env(LOG_DIR)/views_$corner.sdc
+write_sdc -no_timestamp $constraints
+set input [open $constraints]
+set driven {}
+while {[gets $input line] >= 0} {
+  if {[regexp {^set_driving_cell .*\[get_ports \{(.+)\}\]$} $line -> ports]} {
+    lappend driven {*}$ports
+  }
+}
+close $input
+file delete $constraints
+set driven [lsort -unique $driven]
+set clock_driven {}
+foreach port $clock_ports {
+  if {$port in $driven} {
+    lappend clock_driven $port
+  }
+}
+if {[llength $clock_driven] || ![llength $driven]} {
+  utl::error FLW 973 "driving cells on [llength $driven] ports, clock ports among them: $clock_driven"
+}
+puts "Driving cells: [llength $driven] input ports, none on the clock ports [join $clock_ports {, }]"
 report_worst_slack -max
 report_worst_slack -min
 
