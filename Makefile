@@ -128,12 +128,15 @@ $(TOP_FEED_RES)/6_final.gds: $(TOP_RES)/6_final.gds
 	  run RUN_SCRIPT=$(PROJECT)/flow/sorotin_cse/eco.tcl RUN_LOG_NAME_STEM=6_eco
 	+$(STAMP_RUN) sorotin_cse $@ -- $(ORFS_TOP) FLOW_VARIANT=feed do-6_report do-gds
 
-# Routed ECO of the top: slew, setup and hold repair, a flow variant of its own
+# Routed hold ECO of the top, a flow variant of its own
+# Its hold paths come from flat timing with the partition's final layout,
+# whose content reaches the stamps through the partition's views.
 top-eco: $(TOP_ECO_RES)/6_final.gds
 
-$(TOP_ECO_RES)/6_final.gds: $(TOP_RES)/6_final.gds
+$(TOP_ECO_RES)/6_final.gds: $(TOP_RES)/6_final.gds $(AGENT_FINAL)/6_final.gds
 	+$(STAMP_RUN) sorotin_cse $@ -- \
-	  $(ORFS_TOP) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT)/flow/sorotin_cse/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	  $(ORFS_TOP) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT)/flow/sorotin_cse/eco.tcl RUN_LOG_NAME_STEM=6_eco \
+	  ECO_AGENT_NETLIST=$(AGENT_FINAL)/6_final.v ECO_AGENT_SPEF=$(AGENT_FINAL)/6_final.spef
 	+$(STAMP_RUN) sorotin_cse $@ -- $(ORFS_TOP) FLOW_VARIANT=eco do-6_report do-gds
 
 # Top views, read back before they count as written

@@ -198,4 +198,87 @@ foreach pin [all_registers -clock_pins] {
 close $arrivals
 puts "RESULT arrivals of $clock at $measured register clock pins, $unclocked pins without it"
 
+# List every hold path under a margin with the pin where the top can add delay
+# (FLAT_HOLD_MARGIN, in ps; the routed ECO reads the list). A path into a
+# placed partition is mended at that partition's input pin, since its cells
+# are shared by every copy; a path that starts and ends inside one copy can
+# only be mended inside the partition.
+if {[info exists ::env(FLAT_HOLD_MARGIN)] && $::env(FLAT_HOLD_MARGIN) ne ""} {
+    set margin $::env(FLAT_HOLD_MARGIN)
+    if {![string is double -strict $margin]} { fail "FLAT_HOLD_MARGIN '$margin' is not a number" }
+    set fixes [open $out/hold_fix.tsv w]
+    puts $fixes "slack_ps\tkind\tfix\tstartpoint\tendpoint"
+    set listed 0
+    foreach end [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 \
+                     -slack_max $margin] {
+        # Keep the data path, which the path's pins list after its launch clock
+        set pins [lreverse [[$end path] pins]]
+        set start [lsearch -exact $pins [get_property $end startpoint]]
+        if {$start < 0} { fail "startpoint of the hold path to [get_full_name [$end pin]] is not on its path" }
+        set pins [lrange $pins $start end]
+        set start_name [get_full_name [lindex $pins 0]]
+        set end_name [get_full_name [lindex $pins end]]
+        set owner_end ""
+        foreach instance $instances {
+            if {[string match $instance/* $end_name]} { set owner_end $instance }
+        }
+        if {$owner_end eq ""} {
+            set kind top
+            set fix $end_name
+        } else {
+            # The pins from the endpoint back to where the path entered its copy
+            set entry [llength $pins]
+            while {$entry > 0 && [string match $owner_end/* [get_full_name [lindex $pins $entry-1]]]} {
+                incr entry -1
+            }
+            if {$entry == 0} {
+                set kind inside
+                set fix -
+            } else {
+                # The partition's port is named by the net inside the copy
+                set kind pin
+                set fix [get_full_name [get_nets -of_objects [lindex $pins $entry]]]
+            }
+        }
+        puts $fixes [format "%.2f\t%s\t%s\t%s\t%s" [expr {[$end slack] * 1e12}] $kind $fix $start_name $end_name]
+        incr listed
+    }
+    close $fixes
+    puts "RESULT hold paths under $margin ps: $listed listed in hold_fix.tsv"
+}
+
+# Give the worst setup slack through each pin of a list (FLAT_SETUP_PINS, one
+# pin a line), for the routed ECO to judge what delay a pin can take
+if {[info exists ::env(FLAT_SETUP_PINS)] && $::env(FLAT_SETUP_PINS) ne ""} {
+    set input [open $::env(FLAT_SETUP_PINS)]
+    set names [split [string trim [read $input]] \n]
+    close $input
+    set output [open $out/setup_at_pins.tsv w]
+    puts $output "pin\tsetup_ps"
+    foreach name $names {
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] != 1} { fail "FLAT_SETUP_PINS names $name, which is not one pin" }
+
+        # Read a partition port at the cells that its net inside the copy drives
+        set loads $pin
+        if {[get_property $pin is_hierarchical]} {
+            set net [get_nets -quiet $name]
+            if {[llength $net] != 1} { fail "no net $name inside the partition behind pin $name" }
+            set loads {}
+            foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+                if {![get_property $load is_hierarchical]} { lappend loads $load }
+            }
+            if {![llength $loads]} { fail "net $name drives no cell inside the partition" }
+        }
+        set worst ""
+        foreach load $loads {
+            set slack [get_property $load slack_max]
+            if {$slack < 1e9 && ($worst eq "" || $slack < $worst)} { set worst $slack }
+        }
+        puts $output [format "%s\t%s" $name [expr {$worst eq "" ? "-" : [format %.2f $worst]}]]
+    }
+    close $output
+    puts "RESULT setup slack through [llength $names] pins in setup_at_pins.tsv"
+}
+
 puts "SESSION DONE"

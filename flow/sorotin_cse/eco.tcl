@@ -5,7 +5,7 @@
 # flow's final report and GDS steps make 6_final.*.
 set started [clock seconds]
 set routed [file join [file dirname $::env(RESULTS_DIR)] base]
-foreach name {6_final.odb 6_final.spef 6_1_fill.sdc} {
+foreach name {6_final.odb 6_final.v 6_final.spef 6_1_fill.sdc} {
   if {![file exists $routed/$name]} {
     utl::error FLW 980 "the routed base variant has no $name in $routed"
   }
@@ -56,26 +56,43 @@ set_placement_padding -global \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 puts "ECO: routed top loaded from $routed in [minutes_since $started] min"
 
-# Repair settings
+# Hold settings
+# The hold paths come from flat timing of both levels, one corner and mode a
+# session, as sign-off times them. The flow's own two-corner session mixes the
+# corners' clock latencies: on top-r10 it saw 2,255 hold endpoints below 0 at
+# the fast corner where sign-off saw 15. Every flat path under the margin gets
+# a delay cell where it enters the top's own register or a partition.
+# ECO_HOLD_MARGIN sets another margin, ECO_ROUNDS another count of rounds.
 set setup_margin 5.0
-# A 20 ps hold margin on top-r6 added 6,932 cells, which crowded the spine's
-# east end until the router stopped at 1,317 violations. The default of 5 ps
-# covers the repair's estimate of changed nets; ECO_HOLD_MARGIN sets another.
-set hold_margin 5.0
+set hold_margin 6.0
 if {[info exists ::env(ECO_HOLD_MARGIN)]} {
   set hold_margin $::env(ECO_HOLD_MARGIN)
 }
-set delay_cell HB1xp67_ASAP7_75t_L
-
-# Limit the rounds
-# Each round's detailed route sweeps the whole die, about 40 minutes at 10
-# threads however small the change, and a second round on top-r7 could only
-# resize cells on input paths that it had already failed to repair, so one
-# round is the default. ECO_ROUNDS sets another count.
 set max_rounds 1
 if {[info exists ::env(ECO_ROUNDS)]} {
   set max_rounds $::env(ECO_ROUNDS)
 }
+if {$max_rounds > 0} {
+  foreach name {ECO_AGENT_NETLIST ECO_AGENT_SPEF} {
+    if {![info exists ::env($name)] || ![file exists $::env($name)]} {
+      utl::error FLW 1073 "$name does not name the partition's final netlist or parasitics"
+    }
+  }
+}
+
+# Delay cells, shortest first, with their delay at FF in ps
+# At 20 ps input slew and 1.5 fF, HB1 to HB4 (LVT) take 31, 42, 54 and 67 ps
+# at SS. Where none of them fits the setup slack, a buffer (14 or 12 ps at FF,
+# 24 or 20 ps at SS) gives part of the need.
+set delay_cells {HB1xp67_ASAP7_75t_L 16.9 HB2xp67_ASAP7_75t_L 24.0 HB3xp67_ASAP7_75t_L 30.7 HB4xp67_ASAP7_75t_L 37.9}
+set small_cells {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL}
+
+# A register input in the top with setup to spare gets a cell whose own delay
+# at FF exceeds the need by 15 ps. On top-r10 the HB1 at a status
+# synchronizer, driven over a long wire, gained 4 ps where this session
+# measured 33.
+set spare_setup 100.0
+set spare_hold 15.0
 
 # Give the slack of a pin's worst path in picoseconds
 proc pin_slack {pin delay scene} {
@@ -91,41 +108,101 @@ proc worst_slack_ps {delay scene} {
   return [format %.2f [expr {[$path slack] * 1e12}]]
 }
 
-# List the hold endpoints under a slack at the fast corner
-# The implementation constraints leave scan_en and test_mode free, so the
-# functional and shift paths are searched together.
-proc hold_endpoints {limit} {
-  set endpoints {}
-  foreach path [find_timing_paths -path_delay min -scenes fast -group_path_count 100000 \
-                  -endpoint_path_count 1 -slack_max $limit] {
-    set name [get_full_name [$path pin]]
-    if {[$path slack] < $limit * 1e-12 && [lsearch -exact $endpoints $name] < 0} {
-      lappend endpoints $name
-    }
-  }
-  return $endpoints
-}
-
-# Measure the figures that the rounds are judged by
+# Measure what this session can judge: setup at slow and the electrical rules
 proc figures {} {
-  global hold_margin
   return [dict create \
     setup_ps [worst_slack_ps max slow] \
-    hold_ps [worst_slack_ps min fast] \
     setup_endpoints [sta::endpoint_violation_count max] \
-    hold_endpoints [sta::endpoint_violation_count min] \
-    hold_under_margin [llength [hold_endpoints $hold_margin]] \
     slew_pins [sta::max_slew_violation_count] \
     capacitance_pins [sta::max_capacitance_violation_count]]
 }
 
 proc report_figures {label values} {
-  puts [format "ECO: %s, setup %s ps at slow (%d endpoints below 0), hold %s ps at fast\
-    (%d endpoints below 0, %d under the margin), %d slew and %d capacitance violations" \
+  puts [format "ECO: %s, setup %s ps at slow (%d endpoints below 0), %d slew and %d capacitance violations" \
     $label [dict get $values setup_ps] [dict get $values setup_endpoints] \
-    [dict get $values hold_ps] [dict get $values hold_endpoints] \
-    [dict get $values hold_under_margin] [dict get $values slew_pins] \
-    [dict get $values capacitance_pins]]
+    [dict get $values slew_pins] [dict get $values capacitance_pins]]
+}
+
+# Time both levels flat and collect the hold paths under the margin
+# flat_timing.py fails on any negative slack, so its status is not the test:
+# every session must have written its list.
+proc flat_hold {label netlist spef} {
+  global hold_margin
+  set out $::env(OBJECTS_DIR)/eco_flat_$label
+  file delete -force $out
+  catch {exec env FLAT_HOLD_MARGIN=$hold_margin python3 $::env(PROJECT_DIR)/scripts/flat_timing.py \
+    --netlist sorotin_cse=$netlist --spef sorotin_cse=$spef \
+    --netlist cse_agent=$::env(ECO_AGENT_NETLIST) --spef cse_agent=$::env(ECO_AGENT_SPEF) \
+    --out $out --jobs 2 > $::env(LOG_DIR)/6_eco_flat_$label.log 2>@1}
+  set paths {}
+  foreach mode {func shift} {
+    foreach corner {slow fast} {
+      set list $out/${mode}_$corner/hold_fix.tsv
+      if {![file exists $list]} {
+        utl::error FLW 1074 "flat timing ($label) wrote no $list, see 6_eco_flat_$label.log"
+      }
+      set input [open $list]
+      gets $input
+      while {[gets $input line] >= 0} {
+        lappend paths [list $corner {*}[split $line "\t"]]
+      }
+      close $input
+    }
+  }
+  set summary {}
+  set input [open $out/flat_timing.tsv]
+  gets $input
+  while {[gets $input line] >= 0} {
+    lassign [split $line "\t"] mode corner check worst total failing
+    dict set summary "$mode $corner $check" [list $worst $failing]
+  }
+  close $input
+  if {[dict size $summary] != 8} {
+    utl::error FLW 1076 "flat timing ($label) gave [dict size $summary] of 8 figures, see 6_eco_flat_$label.log"
+  }
+  return [list $paths $summary]
+}
+
+# Give the flat setup slack at slow through each pin, the worse of both modes
+proc flat_setup {label pins netlist spef} {
+  set out $::env(OBJECTS_DIR)/eco_flat_${label}_setup
+  file delete -force $out
+  file mkdir $out
+  set list $out/pins.txt
+  set output [open $list w]
+  puts $output [join $pins \n]
+  close $output
+  catch {exec env FLAT_SETUP_PINS=$list python3 $::env(PROJECT_DIR)/scripts/flat_timing.py \
+    --netlist sorotin_cse=$netlist --spef sorotin_cse=$spef \
+    --netlist cse_agent=$::env(ECO_AGENT_NETLIST) --spef cse_agent=$::env(ECO_AGENT_SPEF) \
+    --corners slow --out $out --jobs 2 > $::env(LOG_DIR)/6_eco_flat_${label}_setup.log 2>@1}
+  set slacks {}
+  foreach mode {func shift} {
+    set table $out/${mode}_slow/setup_at_pins.tsv
+    if {![file exists $table]} {
+      utl::error FLW 1077 "flat timing ($label) wrote no $table, see 6_eco_flat_${label}_setup.log"
+    }
+    set input [open $table]
+    gets $input
+    while {[gets $input line] >= 0} {
+      lassign [split $line "\t"] pin slack
+      if {$slack == "-"} {
+        continue
+      }
+      if {![dict exists $slacks $pin] || [dict get $slacks $pin] > $slack} {
+        dict set slacks $pin $slack
+      }
+    }
+    close $input
+  }
+  return $slacks
+}
+
+proc report_flat {label summary} {
+  foreach key [lsort [dict keys $summary]] {
+    lassign [dict get $summary $key] worst failing
+    puts [format "ECO: %s, flat %-17s worst %7.1f ps, %d endpoints below 0" $label $key $worst $failing]
+  }
 }
 
 # Record each instance's master and each net's pins
@@ -152,26 +229,73 @@ proc snapshot {block} {
   return [list $masters $nets]
 }
 
-# Put a delay cell in front of a hold endpoint, unless setup then fails there
-proc add_delay_cell {name cell setup_margin} {
-  set pin [get_pins $name]
-  if {[get_property $pin direction] != "input"} {
-    utl::error FLW 983 "hold endpoint $name is not a cell input"
-  }
-  set iterm [sta::sta_to_db_pin $pin]
-  set net [$iterm getNet]
+# Put the smallest delay cell that covers the hold need in front of a pin
+# A cell gains less than its own delay where it sharpens the slew at the pin,
+# which raises the hold time, so each cell is judged by the change that this
+# session measures at the pin. The clock latencies, which this session mixes,
+# cancel in that change. A cell must leave the flat setup slack, less the
+# setup that it costs, above the margin; where none covers the need, the
+# largest that fits is kept.
+proc try_cell {pin cell before} {
   insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name eco_hold -net_name eco_hold_net
+  lassign $before hold_fast hold_slow setup
+  return [list [expr {[pin_slack $pin min fast] - $hold_fast}] [expr {[pin_slack $pin min slow] - $hold_slow}] \
+            [expr {$setup - [pin_slack $pin max slow]}]]
+}
+
+proc undo_cell {iterm net} {
   set delay_net [$iterm getNet]
   set buffer [[$delay_net getFirstOutput] getInst]
-  set setup [pin_slack $pin max slow]
-  if {$setup == "" || $setup >= $setup_margin} {
-    return $buffer
-  }
   $iterm disconnect
   $iterm connect $net
   odb::dbInst_destroy $buffer
   odb::dbNet_destroy $delay_net
-  return ""
+}
+
+proc add_delay_cell {name kind need_fast need_slow setup_slack setup_margin} {
+  global delay_cells small_cells spare_setup spare_hold
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1 || [get_property $pin direction] != "input"} {
+    utl::error FLW 983 "hold fix $name is not one cell input"
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  set before [list [pin_slack $pin min fast] [pin_slack $pin min slow] [pin_slack $pin max slow]]
+  if {[lsearch $before ""] >= 0} {
+    return [list "" 0 0]
+  }
+
+  # Take the first delay cell that covers the need within the setup slack
+  set floor 0.0
+  if {$kind == "top" && $setup_slack >= $spare_setup} {
+    set floor [expr {$need_fast + $spare_hold}]
+  }
+  set fitting ""
+  foreach {cell delay} $delay_cells {
+    if {$delay < $floor && $cell != [lindex $delay_cells end-1]} {
+      continue
+    }
+    lassign [try_cell $pin $cell $before] gain_fast gain_slow cost
+    set fits [expr {$setup_slack - $cost >= $setup_margin}]
+    if {$fits && $gain_fast >= $need_fast && $gain_slow >= $need_slow} {
+      return [list $cell $gain_fast $cost]
+    }
+    undo_cell $iterm $net
+    if {!$fits} {
+      break
+    }
+    set fitting $cell
+  }
+
+  # Keep the largest that fits, or else a buffer that fits
+  foreach cell [concat $fitting $small_cells] {
+    lassign [try_cell $pin $cell $before] gain_fast gain_slow cost
+    if {$setup_slack - $cost >= $setup_margin} {
+      return [list $cell $gain_fast $cost]
+    }
+    undo_cell $iterm $net
+  }
+  return [list "" 0 0]
 }
 
 # Extraction runs on a written copy in a session of its own, because it drops
@@ -184,40 +308,39 @@ puts $output {extract_parasitics -ext_model_file $::env(RCX_RULES)}
 puts $output {write_spef $::env(ECO_SPEF)}
 close $output
 
-# Hold endpoints named by sign-off
-# eco_endpoints.txt lists one pin a line; a line may end in a comment.
-set named_endpoints {}
-set endpoint_file $::env(PROJECT_DIR)/flow/sorotin_cse/eco_endpoints.txt
-if {[file exists $endpoint_file]} {
-  foreach line [split [read [open $endpoint_file]] "\n"] {
-    set name [lindex [split $line "#"] 0]
-    set name [string trim $name]
-    if {$name == ""} {
-      continue
-    }
-    if {[llength [get_pins -quiet $name]] != 1} {
-      utl::error FLW 989 "eco_endpoints.txt names $name, which is not one pin"
-    }
-    lappend named_endpoints $name
-  }
-  puts "ECO: [llength $named_endpoints] hold endpoints named in $endpoint_file"
+# Time the routed base
+report_figures "before" [figures]
+set netlist $routed/6_final.v
+set spef $routed/6_final.spef
+if {$max_rounds > 0} {
+  lassign [flat_hold base $netlist $spef] flat_paths flat_summary
+  report_flat "before" $flat_summary
 }
-
-set history [list [figures]]
-set columns [list base]
-set changes [list [dict create cells 0 resized 0 nets 0 violations - minutes -]]
-report_figures "before" [lindex $history 0]
 
 # Repair rounds
 # Rerouting moves some untouched neighbours, so each round is judged on its own
-# extracted layout. Another round follows while any violation remains and the
-# previous one could still change something.
+# extracted layout.
 for {set round 1} {$round <= $max_rounds} {incr round} {
-  set now [lindex $history end]
-  set remaining [expr {[dict get $now setup_endpoints] + [dict get $now hold_endpoints] \
-                       + [dict get $now slew_pins] + [dict get $now capacitance_pins]}]
-  if {$remaining == 0} {
-    puts "ECO: nothing left to repair"
+  # Gather each pin's need at each corner
+  set needs {}
+  set inside 0
+  foreach path $flat_paths {
+    lassign $path corner slack kind fix
+    if {$kind == "inside"} {
+      incr inside
+      continue
+    }
+    set need [expr {$hold_margin - $slack}]
+    if {![dict exists $needs $fix $corner] || [dict get $needs $fix $corner] < $need} {
+      dict set needs $fix $corner $need
+    }
+    dict set needs $fix kind $kind
+  }
+  if {$inside} {
+    utl::warn FLW 1075 "$inside hold paths under the margin lie inside one partition copy, where the top can't mend them"
+  }
+  if {[dict size $needs] == 0} {
+    puts "ECO: no hold path under $hold_margin ps is left for the top to mend"
     break
   }
   set round_start [clock seconds]
@@ -226,38 +349,32 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
   # Open the routed layout for changes
   global_route -start_incremental
 
-  # Repair only the endpoints that sign-off names, where a list is given
-  # The stage's own timing reads both corners with the flow's constraints, in
-  # which scan_en and test_mode are free. On top-r10 it saw 2,255 hold
-  # endpoints below 0 at the fast corner where sign-off saw 15, and its repair
-  # added 2,852 cells, more than the spine routes again.
-  if {[llength $named_endpoints]} {
-    set endpoints $named_endpoints
-  } else {
-    # Balance the partition clock pins first, so repair sees the final tree
-    if {$round == 1} {
-      source $::env(PROJECT_DIR)/flow/sorotin_cse/eco_clock.tcl
-    }
-
-    # Repair slew and capacitance, then setup, then hold
-    repair_design -slew_margin 10 -cap_margin 10
-    # Removing a buffer joins two routed nets, and the incremental global route
-    # then finds no segment at the joined pin (GRT-0703 on top-r7).
-    repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
-    repair_timing -hold -hold_margin $hold_margin -verbose
-    set endpoints [hold_endpoints 0.0]
-  }
-
-  # Give each hold endpoint left below zero a delay cell
-  set delayed 0
-  foreach name $endpoints {
-    if {[add_delay_cell $name $delay_cell $setup_margin] != ""} {
-      incr delayed
+  # Give each pin a delay cell within its flat setup slack
+  set setup_slacks [flat_setup round$round [dict keys $needs] $netlist $spef]
+  set cells_used {}
+  set short 0
+  set report [open $::env(REPORTS_DIR)/6_eco_hold_$round.tsv w]
+  puts $report "pin\tneed_fast_ps\tneed_slow_ps\tsetup_ps\tcell\tgain_fast_ps\tsetup_cost_ps"
+  foreach fix [lsort [dict keys $needs]] {
+    set need_fast [expr {[dict exists $needs $fix fast] ? [dict get $needs $fix fast] : 0.0}]
+    set need_slow [expr {[dict exists $needs $fix slow] ? [dict get $needs $fix slow] : 0.0}]
+    set setup_slack [expr {[dict exists $setup_slacks $fix] ? [dict get $setup_slacks $fix] : 1e6}]
+    lassign [add_delay_cell $fix [dict get $needs $fix kind] $need_fast $need_slow $setup_slack $setup_margin] \
+      cell gain cost
+    puts $report [format "%s\t%.1f\t%.1f\t%.1f\t%s\t%.1f\t%.1f" $fix $need_fast $need_slow $setup_slack \
+      [expr {$cell == "" ? "-" : $cell}] $gain $cost]
+    if {$cell == ""} {
+      incr short
     } else {
-      puts "ECO: round $round, no delay cell fits at $name without a setup violation"
+      dict incr cells_used $cell
+      if {$gain < $need_fast} {
+        incr short
+      }
     }
   }
-  puts "ECO: round $round, $delayed $delay_cell cells added where repair_timing left hold below 0"
+  close $report
+  puts "ECO: round $round, delay cells at [dict size $needs] pins: $cells_used; $short pins short of the margin\
+    (6_eco_hold_$round.tsv)"
 
   # Find the new and resized cells
   set changed_insts {}
@@ -398,49 +515,18 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
   }
   puts "ECO: round $round, extracted in [minutes_since $step_start] min"
 
-  lappend history [figures]
-  lappend columns "round $round"
-  lappend changes [dict create cells $added resized $resized nets $touched \
-    violations $violations minutes [minutes_since $round_start]]
-  report_figures "round $round" [lindex $history end]
+  report_figures "round $round" [figures]
+
+  # Time the round's layout flat
+  set netlist $::env(OBJECTS_DIR)/6_eco_$round.v
+  set spef $::env(ECO_SPEF)
+  write_verilog $netlist
+  lassign [flat_hold round$round $netlist $spef] flat_paths flat_summary
+  report_flat "round $round" $flat_summary
+  puts "ECO: round $round, $added cells, $touched nets routed again, $violations router violations,\
+    [minutes_since $round_start] min"
 }
 
-# Report the rounds side by side
-set rows {
-  setup_ps          "worst setup at slow (ps)"
-  setup_endpoints   "setup endpoints below 0"
-  hold_ps           "worst hold at fast (ps)"
-  hold_endpoints    "hold endpoints below 0"
-  hold_under_margin "hold endpoints under the margin"
-  slew_pins         "slew violations"
-  capacitance_pins  "capacitance violations"
-}
-set change_rows {
-  cells      "cells added"
-  resized    "cells resized"
-  nets       "nets routed again"
-  violations "router violations"
-  minutes    "minutes"
-}
-set line [format "ECO: %-32s" figure]
-foreach column $columns {
-  append line [format " %10s" $column]
-}
-puts $line
-foreach {key label} $rows {
-  set line [format "ECO: %-32s" $label]
-  foreach values $history {
-    append line [format " %10s" [dict get $values $key]]
-  }
-  puts $line
-}
-foreach {key label} $change_rows {
-  set line [format "ECO: %-32s" $label]
-  foreach values $changes {
-    append line [format " %10s" [dict get $values $key]]
-  }
-  puts $line
-}
 puts "ECO: finished in [minutes_since $started] min"
 
 # Clear supply straps that meet end to end
