@@ -372,6 +372,7 @@ module cse_tb;
   for (genvar core = 0; core < AGENTS; core++) begin : g_core
     cse_tb_core u_core (
       .clk               (clk_core),
+      .rst_n             (rst_n),
       .core_id           (core),
       .seed              (seed_of[core]),
       .quiesce_delay     (quiesce_delay[core]),

@@ -7,6 +7,7 @@ module cse_tb_core
   import cse_tb_pkg::*;
 (
   input  logic                 clk,
+  input  logic                 rst_n,
   input  int                   core_id,
 
   // Stream settings
@@ -343,6 +344,19 @@ module cse_tb_core
     return -1;
   endfunction
 
+  // Count core edges since rst_n was last low
+  // The simulation starts in reset. The payload is left alone for the first
+  // edges after it, since the core clock may not run while rst_n is low and
+  // the payload registers start from any value in gate-level runs.
+  int reset_edges;
+  initial reset_edges = 0;
+
+  always @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      reset_edges = 0;
+    else if (reset_edges < QUIET_EDGES)
+      reset_edges++;
+
   // Count core edges since both framing levels were last high
   always @(posedge clk) begin
     if (quiesce || restore)
@@ -379,10 +393,14 @@ module cse_tb_core
       last_frame = FRAME_RESTORE;
     else if (quiesce)
       last_frame = FRAME_SAVE;
+    if (reset_edges < QUIET_EDGES)
+      last_frame = FRAME_NONE;
     save_side = quiesce || (!restore && last_frame == FRAME_SAVE);
     restore_side = restore || (!quiesce && last_frame == FRAME_RESTORE);
 
-    if (!quiesce && !restore && quiet_edges >= QUIET_EDGES) begin
+    if (reset_edges < QUIET_EDGES) begin
+      // Leave the payload alone until the reset has reached it
+    end else if (!quiesce && !restore && quiet_edges >= QUIET_EDGES) begin
       // Expect zero from the third edge after the frame fell, as after a reset
       if (dn_data != '0 || dn_kind != '0 || dn_last)
         fail($sformatf("down-link payload not zero %0d core edges after quiesce and restore fell: %s", quiet_edges,
