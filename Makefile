@@ -19,12 +19,10 @@ TOP_FEED_RES  := $(TOP_WORK)/results/asap7/sorotin_cse/feed
 TOP_ECO_RES   := $(TOP_WORK)/results/asap7/sorotin_cse/eco
 
 # Variants that the views, the final checks and sign-off read
-# The top stays on the routed base with the grid feed until a routed ECO of
-# the top routes clean (runs/top_r7.rst). make signoff builds the top's ECO as
-# well with BUILD_TOP_ECO=1.
+# The top's hold ECO (variant eco) routes clean since run top-r12; TOP_VARIANT
+# = feed takes the routed base with the grid feed alone.
 AGENT_VARIANT ?= eco
-TOP_VARIANT   ?= feed
-BUILD_TOP_ECO ?= 0
+TOP_VARIANT   ?= eco
 AGENT_FINAL   := $(AGENT_WORK)/results/asap7/cse_agent/$(AGENT_VARIANT)
 TOP_FINAL     := $(TOP_WORK)/results/asap7/sorotin_cse/$(TOP_VARIANT)
 AGENT_VIEWS_DONE := $(AGENT_WORK)/views/cse_agent_views.txt
@@ -243,7 +241,7 @@ signoff:
 	  $(call signoff_step,slvt-cse_agent,$(AGENT_SLVT_CHECK)); \
 	  $(call signoff_step,skew-cse_agent,$(AGENT_SKEW_CHECK)); \
 	  $(call signoff_step,scan-cse_agent,$(AGENT_SCAN_CHECK)) ) & agent=$$!; \
-	$(call signoff_step,build-sorotin_cse,$(SUBMAKE) $(TOP_FINAL)/6_final.gds $(if $(filter 1,$(BUILD_TOP_ECO)),top-eco),views-cse_agent); \
+	$(call signoff_step,build-sorotin_cse,$(SUBMAKE) $(TOP_FINAL)/6_final.gds,views-cse_agent); \
 	$(call signoff_step,views-sorotin_cse,$(SUBMAKE) top-views,build-sorotin_cse); \
 	( $(call signoff_step,signoff-sorotin_cse,signoff run signoff/sorotin_cse.toml -D variant=$(TOP_VARIANT) --out $(SIGNOFF_OUT)/sorotin_cse); \
 	  $(call signoff_step,flat-timing,$(FLAT_TIMING_CHECK)); \

@@ -373,7 +373,9 @@ The Makefile builds these views from a clean checkout.
      - Extracted parasitics of both levels for each corner.
    * - SDC
      - Constraints of the ``func`` and ``shift`` modes, with
-       ``clk_core_out`` as a generated clock.
+       ``clk_core_out`` as a generated clock, written resolved by
+       ``write_sdc`` on the final layout, so that each port budget names its
+       reference register and no helper script is needed.
    * - PLL views
      - LEF, Liberty and behavioural model of ``cse_pll``, described in
        :doc:`Core clock PLL <pll>`.
@@ -390,18 +392,16 @@ The Makefile builds these views from a clean checkout.
 ``make views`` writes both levels' views and reads each back (LEF and
 Liberty into OpenROAD, GDS into KLayout). The kit has one set of extraction
 rules, so the slow, typical and fast SPEF are one extraction under three
-names. The SDC views source the sign-off command's helper
-(``/opt/signoff/sdc.tcl``) for their port budgets, so a session without it
-must replace ``at_mean_arrival`` by the reference pin that the constraints
-name. The views of run ``top-r10`` were written and read back at commit
-b0f16b5, and were later removed with that build, so they must be written
-again before hand-off.
+names. Each SDC view is read back in OpenSTA on its level's netlist. The
+top's Liberty is written with no driving cell on ``clk_ref`` and
+``test_clk``, which would otherwise add about 25 ps to every arc of those
+clocks. The views of the release run are named in the README.
 
 Not done
 --------
 
 The block is not signed off. These items are open, each with its figure in
-``signoff/pending`` (run ``top-r10`` feed):
+``signoff/pending`` (run ``top-r12``, variant eco):
 
 .. list-table::
    :header-rows: 1
@@ -409,21 +409,16 @@ The block is not signed off. These items are open, each with its figure in
 
    * - Item
      - Figure
-   * - DRC, V5 spacing
-     - one marker at (417.23, 99.76) um, at ``u_agent7``'s spine edge
-   * - Hold in ``func``, ``axi_rresp[0]`` into the read response register
-     - -4.0 ps at SS, -4.5 ps at TT, -4.1 ps at FF (6 endpoints)
-   * - Hold in shift, status registers into their synchronizers
-     - -4.6 ps at SS, -4.2 ps at TT, -10.0 ps at FF
-   * - Slew, spine nets
-     - 177 pins over the limit at SS, 2 at TT
+   * - Hold in ``func``, ``axi_rlast`` into the read-last register
+     - -0.07 ps at FF (1 endpoint)
+   * - Hold in shift, ``status[3]`` into its synchronizer's first stage
+     - -9.6 ps at SS, -5.3 ps at TT, -7.3 ps at FF
    * - Flat timing of both levels
-     - Hold -8.7 ps at FF on 600 core-link endpoints of the east partitions
-       in ``func``, -10.0 ps at FF in shift; setup met (+8.4 ps at SS)
+     - Setup -13.3 ps at SS on 36 endpoints behind ``core1_up_valid`` and
+       ``core5_up_valid``; hold as above in shift
 
-Flat skew over all flops of both levels is 86.9 ps at SS and 58.8 ps at FF,
-within the 100 ps limit. The east partitions are clocked 10 to 15 ps after
-the west ones on the routed layout.
+Flat skew over all flops of both levels is at most 87.0 ps, within the
+100 ps limit. Slew is met at every pin, and the deck found no DRC marker.
 
 Capture cycles in test mode are not timed, only the shift is. They see the
 same balanced clock roots, but no capture constraint has been written or

@@ -23,3 +23,6 @@ top-r9,0324dbe,sorotin_cse,global route,-87.2,,,,,,,trial of the clock layers M4
 agent-rel,b6c1f0d,cse_agent,signoff,+10.8,0,+5.08,0,0,10881,26809,built from an empty folder in 1 h 48 min; DEF and views byte for byte those of agent-eco-signoff; SIGNOFF PASS at b0f16b5
 top-r10,3f91126,sorotin_cse,signoff feed,+8.4,0,-10.0,194,1,145066,251291,release build; flat skew 86.9 ps; hold -4.0 func SS to -10.0 shift FF; 177 slew pins SS; 1 V5 spacing marker; keep-out clean
 top-eco-r10,b0f16b5,sorotin_cse,routed ECO,,,,,,,,stopped before detailed routing: the round added 2852 cells against 15 hold endpoints that sign-off names
+agent-r12,70ee414,cse_agent,signoff,+10.8,0,+5.08,0,0,10881,26809,make signoff in a clean clone; DEF and LEF byte for byte those of agent-rel; SIGNOFF PASS
+top-r12,70ee414,sorotin_cse,signoff feed,+17.7,0,-16.0,0,0,145066,,make signoff in a clean clone (3 h 42 min); slew met; no DRC marker; hold -1.3 func TT to -16.0 shift SS; flat setup -13.2 (core_up_valid behind global-route hold buffers)
+top-r12-eco,347080f,sorotin_cse,signoff eco,+15.8,0,-9.6,,0,145066,255697,hold ECO from flat timing on top-r12: 494 delay cells; 0 router violations; hold -0.07 func FF (axi_rlast) and -9.6 shift SS (status[3] synchronizer); flat setup -13.3

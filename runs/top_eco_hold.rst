@@ -85,3 +85,38 @@ stage time                              -           50 min      67 min
 The trials ran at 6 threads in their own folder; detailed routing of the
 round took 38.5 minutes and the two flat passes about 4 minutes each. Neither
 trial was signed off, since the layout they start from has no GDS.
+
+A third trial with the buffer fallback and the 15 ps cushion placed 1,215
+HB1, 111 HB2, 3 HB3, 1 HB4 and 4 BUFx2 on the same 1,334 pins, with no pin
+short of its need as measured. Its session was killed (exit 137) during
+detailed routing while the release layout's ECO and sign-off ran beside it,
+so it has no routed figures.
+
+On the release layout
+---------------------
+
+Run ``top-r12``'s routed base (commit 70ee414) took the stage with the flow
+of commit 347080f, in a folder of its own beside the release build, at 6
+threads. The flat list held 494 pins (29 at FF func, the synchronizers and
+scan links in shift); the stage placed 294 HB1, 186 HB2 and 14 HB3, routed
+966 nets again with no violation (44.9 minutes of detailed routing, 63
+minutes in all) and added the grid feed.
+
+======================================  ==============  ==============
+Flat figure, ``top-r12`` layout         base            eco
+======================================  ==============  ==============
+hold, func FF (endpoints below 0)       -7.9 (29)       +4.4 (0)
+hold, func SS                           +3.3 (0)        +14.2 (0)
+hold, shift FF                          -8.5 (37)       -7.3 (1)
+hold, shift SS                          -16.0 (7)       -9.6 (1)
+setup, func SS                          -13.2 (36)      -13.3 (36)
+======================================  ==============  ==============
+
+The shift miss left is the first stage of the ``status[3]`` synchronizer,
+which was above the margin before the round: the cells placed at the
+neighbouring synchronizers moved its route. A second round would list it.
+Sign-off of the ECO's layout reads -0.07 ps at FF on ``axi_rlast``, a
+memory-port input that the flat list had above its margin. Sign-off reads
+such inputs about 4 ps worse than flat timing (``top-r10``: -4.0 against
+-0.4 ps on ``axi_rresp[0]``); the cause of that difference is not traced. The setup misses are not the stage's
+to mend (run record ``top-r12``).

@@ -3,10 +3,10 @@ include = ["signoff/sorotin_cse.limits.toml", "flow/sorotin_cse/bumps.toml"]
 design = "design.json"
 patience = 6
 
-# The routed base with the grid feed (variant feed) is signed off until a
-# routed ECO of the top routes clean; -D variant=eco judges the ECO's layout.
+# The routed hold ECO (variant eco) is signed off; -D variant=feed judges the
+# routed base with the grid feed alone.
 [vars]
-variant = "feed"
+variant = "eco"
 
 [files]
 synth = "build/sorotin_cse/results/asap7/sorotin_cse/base/1_2_yosys.v"

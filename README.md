@@ -9,47 +9,47 @@ order that its remap table gives. It is built in ASAP7 at 1.0 GHz from its own
 PLL, as eight copies of one hardened save agent (`cse_agent`, four 256x64
 staging SRAMs each) around a top-level spine (`sorotin_cse`).
 
-![Sorotin-CSE routed top (run top-r10, variant feed), eight save agent partitions, the PLL at the west end of the spine](doc/images/sorotin_cse_route.png)
+![Sorotin-CSE routed top (run top-r12, variant eco), signal metals M2 to M7: eight save agent partitions, the PLL at the west end of the spine](doc/images/sorotin_cse_route.png)
 
 The design is **not signed off**. The partition is: its own configuration
-ends in SIGNOFF PASS. The top ends in SIGNOFF FAIL on the rows of
-`signoff/pending`: one DRC marker, hold misses of 4 to 10 ps on 15 endpoints,
-and 177 slew pins at SS. The figures below come from run `top-r10`, the build
-of both levels in an empty folder: the partition at commit b6c1f0d, the top
-from its clock tree at commit 3f91126 (placed at 0324dbe, whose placement
-inputs are the same), and the grid feed, views, sign-off and own checks at
-commit b0f16b5, whose stage inputs up to GDS match 3f91126 (see the run
-record of `top-r10`). RTL is frozen at commit 9b8bdb1; since then only
-constraints, flow scripts, the bench and the sign-off configuration have
-changed.
+ends in SIGNOFF PASS. The top's best layout ends in SIGNOFF OPEN: all that fails
+is hold, by 0.07 to 9.6 ps on two endpoints, each a row of
+`signoff/pending`. The project's flat timing of both levels fails on 36
+setup endpoints at SS and the same shift hold endpoint. The figures below come from
+run `r12`: one `make signoff` at commit 70ee414 in a clean clone with an
+empty `build/` (3 hours 42 minutes, section Release 1.0), and the top's
+routed hold ECO, run on that build with the flow of commit 347080f (variant
+`eco`, about 63 minutes) and signed off at commit a2d27f5. RTL is frozen at
+commit 9b8bdb1; since then only constraints, flow scripts, the bench and the
+sign-off configuration have changed.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, partition | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV; hold at FF | setup +10.8 ps at SS; hold +5.1 ps at FF; SIGNOFF PASS | `agent-rel` (same layout as `agent-eco-signoff`) |
-| Clock, top | as above | setup +8.4 ps at SS; hold -4.0 / -4.5 / -4.1 ps func SS / TT / FF (`axi_rresp[0]`), -4.6 / -4.2 / -10.0 ps shift (status synchronizers) | `top-r10` feed |
-| Flat timing, both levels | as above | setup +8.4 ps at SS; hold -8.7 ps at FF func (600 core-link endpoints of the east partitions), -10.0 ps shift FF | `top-r10` feed, `scripts/flat_timing.py` |
-| Skew over all flops, from `u_pll/clk_out` | at most 100 ps | 86.9 ps at SS, 58.8 ps at FF | `top-r10` feed, `scripts/flat_skew.py` |
-| Top at placement | worst slack no worse than -50 ps at SS | -1.6 ps | `top-r10` placement |
+| Clock, partition | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV; hold at FF | setup +10.8 ps at SS; hold +5.1 ps at FF; SIGNOFF PASS | `agent-r12` (byte for byte `agent-rel`) |
+| Clock, top | as above | setup +15.8 / +128.5 / +177.0 ps at SS / TT / FF; hold +4.5 / +4.1 / -0.07 ps (`axi_rlast`) func, -9.6 / -5.3 / -7.3 ps shift (`u_seq/status[3]` synchronizer) | `top-r12` eco |
+| Flat timing, both levels | as above | setup -13.3 ps at SS func (36 endpoints behind `core1_up_valid` and `core5_up_valid`); hold +4.4 ps at FF func, -9.6 ps at SS and -7.3 ps at FF shift | `top-r12` eco, `scripts/flat_timing.py` |
+| Skew over all flops, from `u_pll/clk_out` | at most 100 ps | 87.0 ps at most over SS and FF | `top-r12` eco, `scripts/flat_skew.py` |
 | Save time, 32 KB a core, port always ready | at most 8,500 cycles | 8,402 cycles | bench `workload` |
 | All-core acknowledge to commit | at most 8 cycles | 5 cycles | bench, every run |
-| Cells | about 191,000 | 26,809 per routed partition (x 8), 251,291 standard cells in all | `agent-rel`, `top-r10` |
+| Cells | about 191,000 | 26,809 per routed partition (x 8), 255,697 standard cells in all | `agent-r12`, `top-r12` eco |
 | `WARP_ENTRIES` | 32 to 64, nearest 22,000 cells per agent | 64 (16,948 cells at synthesis) | `agent-w64-gp` |
 | Partition utilization | 52% at the start | 51.9% entering placement | `agent-w64-gp` |
-| Die | outline at RTL freeze, a goal | 496.8 x 292.0 um = 145,066 um2; partition 115.776 x 93.984 um | goals pass, `top-r10` |
-| Channels between partitions | at most 12 um | 10.08 um | `top-r10` |
-| Reserved M6 tracks free | at least 90% | 92.0% (450 of 489) in the routed partition | `agent-eco-signoff` |
-| SLVT share | at most 35% of cells | 15.46% of 251,291 cells (both levels) | `top-r10` feed |
-| Static IR drop | 1% partition, 2% top, 2% `VDD_PLL` | partition 0.51%; top 1.57% `VDD`, 1.48% `VSS`, 0.63% `VDD_PLL`; PLL drop plus bounce 1.46% | `agent-eco-signoff`, `top-r10` feed |
-| Power | | 223.5 mW (partitions 25.5 mW each) | `top-r10` feed |
-| PLL keep-out clean | no cell, no foreign wire on M1 to M7 | clean | `scripts/check_top_floorplan.py`, `top-r10` feed |
-| DRC | no class of error beyond a stock block's | one V5 spacing marker at (417.23, 99.76) um | `top-r10` feed |
-| Slew | Liberty's 320 ps | 177 pins over at SS, 2 at TT | `top-r10` feed |
-| No unknown control output after reset | none | none in 400 core cycles | `scripts/xcheck.py`, `top-r10` |
-| Coverage | 90% lines and branches | passes at both levels | CI, `top-r10` |
-| Mutants | 26 of 30, 14 of 20 in control | top 26 and 18; partition 26 and 18 | CI, `top-r10` |
-| Scan | every chain shifts | 36 chains, 58,283 flops, through the top's ports on the routed netlists (16.7 minutes) | `scripts/scan_shift_sim.py`, `top-r10` |
+| Die | outline at RTL freeze, a goal | 496.8 x 292.0 um = 145,066 um2; partition 115.776 x 93.984 um | goals pass, `top-r12` |
+| Channels between partitions | at most 12 um | 10.08 um | `top-r12` |
+| Reserved M6 tracks free | at least 90% | 92.0% (450 of 489) in the routed partition | `agent-r12` |
+| SLVT share | at most 35% of cells | 15.21% of 255,697 cells (both levels) | `top-r12` eco |
+| Static IR drop | 1% partition, 2% top, 2% `VDD_PLL` | partition 0.51%; top 1.57%; PLL drop plus bounce 1.46% | `agent-r12`, `top-r12` eco |
+| Power | | 223.7 mW (partitions 25.5 mW each) | `top-r12` eco |
+| PLL keep-out clean | no cell, no foreign wire on M1 to M7 | clean | `scripts/check_top_floorplan.py`, `top-r12` eco |
+| DRC | no class of error beyond a stock block's | clean in the windows that the deck ran | `top-r12` eco |
+| Slew | Liberty's 320 ps | met at every pin and corner | `top-r12` feed and eco |
+| Router violations | none | 0 (base and ECO) | `top-r12` |
+| No unknown control output after reset | none | none in 400 core cycles | `scripts/xcheck.py`, `r12` |
+| Coverage | 90% lines and branches | 97.5% lines, 97.7% branches at the top; passes at both levels | `r12` |
+| Mutants | 26 of 30, 14 of 20 in control | top 26 and 18; partition 26 and 18 | `r12` |
+| Scan | every chain shifts | 36 chains, 58,283 flops, through the top's ports on the routed netlists | `scripts/scan_shift_sim.py`, `top-r12` eco (15.8 minutes) |
 
 ## Building
 
@@ -67,10 +67,11 @@ is `SIGNOFF PASS` is signed off. `make model` also needs Debian's `rumur`.
 | `make agent-place`, `make agent-check` | the partition through global placement, and its floorplan check |
 | `make top-place`, `make top-check` | the top through global placement, and its floorplan check |
 | `make agent-route`, `make agent-eco`, `make agent-views` | the partition to GDS, its hold ECO, and its hand-off views |
-| `make top-route`, `make top-feed`, `make top-eco`, `make top-views` | the top to GDS on the partition's views, the routed base with the grid feed, its routed ECO, and the top's hand-off views |
+| `make top-route`, `make top-feed`, `make top-eco`, `make top-views` | the top to GDS on the partition's views, the routed base with the grid feed, the routed hold ECO from flat timing (with the grid feed), and the top's hand-off views |
 | `make top-final-check`, `make top-scan-place-sim` | the routed top's floorplan, SLVT and scan checks; the placed top's scan shift |
 | `make views` | both levels' hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode), each read back |
-| `make signoff` | builds both levels to GDS with the partition's ECO, the grid feed and the views, runs `signoff run` on each level and the project's own checks, and ends with one verdict line a step |
+| `make signoff` | builds both levels to GDS with both ECOs and the views, runs `signoff run` on each level and the project's own checks, side by side where they share no input, and ends with one verdict line a step (`TOP_VARIANT=feed` signs off the top without its ECO) |
+| `scripts/layout_image.py GDS PNG` | the README's layout picture, signal metals only, through KLayout's Python module (`$PYTHON_EXE`) |
 | `make stamps-status`, `make stamps-adopt LEVEL=...` | each stage's state against its stamp; stamping a build made without stamps, which the script reports as trusted |
 
 Build results go to `build/`, which may be a link to a cache folder. Each
@@ -102,51 +103,57 @@ Closed: specification and interface, design review table, Murphi models, RTL
 of both levels (frozen), testbench and reference model, constraints by mode,
 PLL views and their page, the partition to GDS with its ECO, views and its
 own signed-off configuration (SIGNOFF PASS, rebuilt byte for byte from an
-empty folder), the top to GDS with no router violation, setup at every
-corner, the flat skew (86.9 ps), the clock-pin slew, the output setup of the
-W data, the PLL keep-out, the static and PLL supply drop, the partition
-budgets with their flat split, the integration notes, and the content stamps
-and `make signoff`/`make views` targets.
+empty folder three times), the top to GDS with no router violation and no
+DRC marker, setup at every corner, slew at every pin, the flat skew, the
+PLL keep-out, the static and PLL supply drop, the routed hold ECO of the top
+from flat timing (`runs/top_eco_hold.rst`), the partition budgets with their
+flat split, the integration notes, the hand-off views with resolved SDCs,
+the content stamps, and one `make signoff` from a clean checkout.
 
 Open, each with its figure in `signoff/pending`:
 
-- one DRC marker of V5 spacing where the top's routes meet `u_agent7`'s
-  spine edge, not yet traced;
-- hold misses of 4 to 10 ps on 15 endpoints: `axi_rresp[0]` into the read
-  response register (its port buffer now stands at its pin), and the status
-  synchronizers between the two test-mode roots in shift;
-- flat hold of -8.7 ps on the east partitions' core-link inputs: their clock
-  pins, within 1.7 ps at global route, arrive 10 to 15 ps after the west ones
-  on the routed layout;
-- 177 slew pins at SS and 2 at TT: merge-chain and column-0 broadcast nets
-  that the global-route repair passes on the platform's M6 and M7 estimates;
-- a routed ECO that routes clean: `make top-eco` reads both corners with the
-  flow's constraints and saw 2,255 hold endpoints where sign-off sees 15, so
-  it was stopped before routing (run `top-eco-r10`); it now takes the
-  endpoints that sign-off names from `flow/sorotin_cse/eco_endpoints.txt`,
-  and that version has not run;
-- `top-r10`'s GDS, views and routed databases were removed by the stamp
-  script when the release folder moved to a commit with a new top
-  `config.mk`; sign-off's copy of the routed layout, parasitics and reports
-  survive, and the stamp script now moves stale outputs aside instead;
-- `make signoff` has run end to end as one command only on copies of
-  `top-r8` (125 minutes at 4 cores); on `top-r10` its steps ran one by one,
-  and the run from a clean checkout into an empty `build/` at one commit has
-  not been made;
-- the global-route changes for slew and for the W data route, measured at
-  global route on `top-r8`'s clock tree (0 slew pins, no overflow), are not
-  yet routed (run record `top-r11`);
-- while `coreN_dn_valid` is low during a save, `coreN_dn_data` shows the state
-  lines being sent; the interface says so, and the bench does not check it;
-- the views' SDCs source the sign-off command's helper, which an integrator
-  may not have, and the top's Liberty is written from an SDC with a driving
-  cell on its clock ports;
-- capture cycles in test mode are not timed.
+- hold of -0.07 ps at FF on `axi_rlast` into the read-last register, a
+  memory-port input that sign-off reads about 4 ps worse than flat timing,
+  which the ECO's list uses;
+- hold of -9.6 / -5.3 / -7.3 ps (SS / TT / FF) in shift on the first stage of
+  the `status[3]` synchronizer, between the two test-mode roots: the ECO's
+  cells at the neighbouring synchronizers moved its route after its flat list
+  had it above the margin, so a second ECO round (`ECO_ROUNDS=2`, about 50
+  minutes more) is the next step;
+- flat setup of -13.3 ps at SS on 36 endpoints: `core1_up_valid` and
+  `core5_up_valid` reach the west partitions' ingress enables through two
+  hold buffers that the flow's repair at global route added on the top's
+  side. That repair reads both corners in one session, with their clock
+  latencies mixed; the ECO now does hold from flat timing, so the next build
+  should leave hold out of the global-route repair (run record `top-r12`);
+- the partition abstract now carries every V5 cut as an obstruction
+  (run record of the V5 marker), which the top has not yet been routed with;
+- capture cycles in test mode are not timed;
+- the constraints' exceptions from `u_pll/lock` name a pin that OpenSTA does
+  not take as a start point (warning STA-1554, the PLL's Liberty has no arc
+  from `lock`), so they may constrain nothing; not yet settled;
+- sign-off reads memory-port inputs about 4 ps worse in hold than flat
+  timing does; the cause is not traced.
 
 ## Release 1.0
 
-Not made. With rows still pending at the top, the release bars of
-`signoff run --release` cannot pass, and the clean-checkout `make signoff`
-that the release names has not run. The best routed database is `top-r10`'s
-feed variant, of which sign-off's copy of the routed layout survives (see the
-run record of `top-r10`); its GDS must be built again.
+Made from commit 70ee414, in a clean clone with an empty `build/`, by one
+`make signoff` (run `r12`, 3 hours 42 minutes at 6 threads a flow call). Its
+verdicts:
+
+| Step | Verdict |
+|---|---|
+| partition build, views, `signoff run signoff/cse_agent_eco.toml` | SIGNOFF PASS (30 checks) |
+| partition floorplan, SLVT, skew, scan | PASS |
+| top build, views, floorplan, SLVT, scan, four-state | PASS |
+| `signoff run signoff/sorotin_cse.toml` (variant feed) | SIGNOFF FAIL: slack (hold 1.3 to 16.0 ps on 7 to 36 endpoints), and drc, electrical and record only on rows that no longer applied |
+| flat timing | FAIL (setup -13.2 ps, hold -16.0 ps) |
+| flat skew, PLL supply drop | PASS |
+
+The design is not signed off, since rows stay pending at the top, so
+`signoff run --release` was not run. The release goes on from the best
+routed database, the top's hold ECO on that build (variant `eco`, section
+above), whose sign-off at commit a2d27f5 ends in SIGNOFF OPEN (29 passed; open: slack). Its views were
+written with the view scripts of HEAD (resolved SDCs, top Liberty with no
+driving cell on clock ports) and read back: VIEWS PASS at both levels, 11 views each. Views are built, not
+committed; `make views` writes them again.
