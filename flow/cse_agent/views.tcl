@@ -67,7 +67,7 @@ if {$corner != "typical"} {
   exit
 }
 
-# Write the abstract: M1 to M5 blocked whole, M6 only where the partition has metal
+# Write the abstract: M1 to M5 blocked whole, M6 and V5 only where the partition has shapes
 # The stock abstract blocks all of M6, which would take the reserved tracks
 # from the top. The exact M6 shapes come from an unbloated abstract.
 set exact $views/cse_agent_exact.lef
@@ -91,6 +91,60 @@ while {[gets $input line] >= 0} {
 }
 close $input
 
+# Collect the partition's V5 cuts
+# write_abstract_lef leaves out the cut layers. The top's router then cannot see
+# the partition's own via at the end of a pin and can land its via on the pin
+# 32 nm from it, under the 33 nm V5 spacing. Every V5 cut is written as an obstruction.
+proc via_cut_shapes {via x y layer} {
+  set shapes {}
+  foreach box [$via getBoxes] {
+    if {[[$box getTechLayer] getName] != $layer} {
+      continue
+    }
+    lappend shapes [format "     RECT  %.3f %.3f %.3f %.3f ;" \
+      [ord::dbu_to_microns [expr {$x + [$box xMin]}]] [ord::dbu_to_microns [expr {$y + [$box yMin]}]] \
+      [ord::dbu_to_microns [expr {$x + [$box xMax]}]] [ord::dbu_to_microns [expr {$y + [$box yMax]}]]]
+  }
+  return $shapes
+}
+
+set block [ord::get_db_block]
+set decoder [odb::dbWireDecoder]
+set v5_shapes {}
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire != "NULL"} {
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$opcode == $odb::dbWireDecoder_TECH_VIA} {
+        set via [$decoder getTechVia]
+      } elseif {$opcode == $odb::dbWireDecoder_VIA} {
+        set via [$decoder getVia]
+      } else {
+        continue
+      }
+      lassign [$decoder getPoint] x y
+      lappend v5_shapes {*}[via_cut_shapes $via $x $y V5]
+    }
+  }
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia]} {
+        continue
+      }
+      set via [$sbox getTechVia]
+      if {$via == "NULL"} {
+        set via [$sbox getBlockVia]
+      }
+      lassign [$sbox getViaXY] x y
+      lappend v5_shapes {*}[via_cut_shapes $via $x $y V5]
+    }
+  }
+}
+if {[llength $v5_shapes] == 0} {
+  utl::error FLW 963 "no V5 cut found in the partition's routing"
+}
+
 set input [open $blocked]
 set output [open $views/cse_agent.lef w]
 set in_obstruction 0
@@ -106,6 +160,10 @@ while {[gets $input line] >= 0} {
       foreach shape $m6_shapes {
         puts $output $shape
       }
+      puts $output "    LAYER V5 ;"
+      foreach shape $v5_shapes {
+        puts $output $shape
+      }
       continue
     }
   } elseif {$in_obstruction && $layer == "M6"} {
@@ -116,12 +174,11 @@ while {[gets $input line] >= 0} {
 close $output
 close $input
 file delete $exact $blocked
-puts "Wrote $views/cse_agent.lef with [llength $m6_shapes] M6 obstruction shapes"
+puts "Wrote $views/cse_agent.lef with [llength $m6_shapes] M6 and [llength $v5_shapes] V5 obstruction shapes"
 
 # Count the reserved M6 tracks that the abstract's M6 obstructions come too close to
 # A track is free when a wire on it keeps the spacing to every shape: 0.032 um,
 # or 0.072 um to a shape wider than 0.1 um (the straps).
-set block [ord::get_db_block]
 set height [ord::dbu_to_microns [[$block getDieArea] dy]]
 set m6_pitch 0.064
 set m6_first 0.016

@@ -21,7 +21,9 @@ empty `build/` (3 hours 42 minutes, section Release 1.0), and the top's
 routed hold ECO, run on that build with the flow of commit 347080f (variant
 `eco`, about 63 minutes) and signed off at commit a2d27f5. RTL is frozen at
 commit 9b8bdb1; since then only constraints, flow scripts, the bench and the
-sign-off configuration have changed.
+sign-off configuration have changed. The last commit adds the partition's V5
+cuts to its abstract, after run `r12`, so `make` at that commit builds the
+top again from its floorplan.
 
 ## Targets and results
 
