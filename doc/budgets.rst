@@ -125,21 +125,21 @@ Run it from the project's root, with two threads:
 .. code-block:: sh
 
    python3 scripts/boundary_slack.py --out build/boundary --jobs 2 \
-     --run "top-r10 feed" --rst \
+     --run "top-r12 eco" --rst \
      --netlist cse_agent=build/cse_agent/results/asap7/cse_agent/eco/6_final.v \
      --spef cse_agent=build/cse_agent/results/asap7/cse_agent/eco/6_final.spef
 
 Without ``--netlist`` and ``--spef`` it reads each level's layout from
 ``build/signoff``, or else the flow's routed base, as the flat timing does. ``--rst`` prints the tables below, and
 ``--reuse`` prints them again from the sessions already in ``--out`` without
-timing anything. The run below (``top-r10`` feed, the top read from its
-sign-off folder) took 2.6 minutes a session.
+timing anything. The run below (``top-r12`` eco, the top read from its
+sign-off folder) took about 4 minutes, two sessions at a time.
 
-The mean flop clock arrival is 611.7 to 617.3 ps at SS in the west partitions
-(agents 0, 1, 4 and 5) and 625.4 to 627.0 ps in the east ones, and 373.6 to
-376.7 ps against 382.7 to 384.5 ps at FF.
+The mean flop clock arrival is 605.0 to 612.7 ps at SS in the west partitions
+(agents 0, 1, 4 and 5) and 622.1 to 624.0 ps in the east ones, and 369.1 to
+373.9 ps against 381.5 to 383.5 ps at FF.
 
-.. list-table:: Setup slack at SS in ps, run ``top-r10 feed``, mode ``func``
+.. list-table:: Setup slack at SS in ps, run ``top-r12 eco``, mode ``func``
    :header-rows: 1
 
    * - Ports
@@ -150,28 +150,28 @@ The mean flop clock arrival is 611.7 to 617.3 ps at SS in the west partitions
      - Worst flat pin
    * - ``core_*`` in
      - 2096
-     - -107.0
-     - +114.7
-     - +14.1
+     - -137.2
+     - +113.2
+     - -13.3
      - ``u_agent5/core_up_valid``
    * - ``core_*`` out
      - 2120
-     - -22.1
+     - -24.4
      - +245.3
-     - +242.2
+     - +239.8
      - ``u_agent2/core_restore``
    * - ``spine_*`` in
      - 2144
-     - +226.3
-     - -21.3
-     - +303.0
-     - ``u_agent4/spine_slot[0]``
+     - +228.9
+     - -10.0
+     - +338.4
+     - ``u_agent0/spine_restore``
    * - ``spine_*`` out
      - 2208
-     - +237.9
-     - +116.8
-     - +408.6
-     - ``u_agent0/spine_error[2]``
+     - +283.8
+     - +117.1
+     - +459.0
+     - ``u_agent3/spine_error[1]``
    * - ``agent_id*`` in
      - 24
      - constant
@@ -180,24 +180,24 @@ The mean flop clock arrival is 611.7 to 617.3 ps at SS in the west partitions
      - --
    * - ``rst_n`` in
      - 8
-     - +282.2
-     - +19.3
-     - +308.9
-     - ``u_agent7/rst_n``
+     - +261.0
+     - +16.6
+     - +301.7
+     - ``u_agent4/rst_n``
    * - ``scan_*`` in
      - 32 (8 constant)
-     - -247.2
-     - +306.8
-     - +61.5
-     - ``u_agent3/scan_in[0]``
+     - -223.9
+     - +329.5
+     - +112.0
+     - ``u_agent7/scan_in[1]``
    * - ``scan_*`` out
      - 32
-     - -112.1
-     - +396.9
-     - +294.7
+     - -110.1
+     - +400.3
+     - +302.1
      - ``u_agent3/scan_out[0]``
 
-.. list-table:: Hold slack at FF in ps, run ``top-r10 feed``, mode ``func``
+.. list-table:: Hold slack at FF in ps, run ``top-r12 eco``, mode ``func``
    :header-rows: 1
 
    * - Ports
@@ -208,28 +208,28 @@ The mean flop clock arrival is 611.7 to 617.3 ps at SS in the west partitions
      - Worst flat pin
    * - ``core_*`` in
      - 2096
-     - -19.7
-     - +4.6
-     - -8.7
-     - ``u_agent2/core_dn_ready``
+     - -10.4
+     - +4.7
+     - +6.3
+     - ``u_agent2/core_up_data[226]``
    * - ``core_*`` out
      - 2120
-     - +35.5
-     - +16.3
-     - +52.9
-     - ``u_agent5/core_dn_data[99]``
+     - +33.3
+     - +16.2
+     - +50.8
+     - ``u_agent5/core_dn_data[108]``
    * - ``spine_*`` in
      - 2144
-     - +3.7
-     - +13.0
-     - +19.8
-     - ``u_agent2/spine_up_pull``
+     - +2.3
+     - +12.9
+     - +25.5
+     - ``u_agent6/spine_bc_data[129]``
    * - ``spine_*`` out
      - 2208
-     - -10.0
-     - +20.8
-     - +23.5
-     - ``u_agent0/spine_up_data[167]``
+     - -27.9
+     - +20.7
+     - +6.4
+     - ``u_agent1/spine_up_count[4]``
    * - ``agent_id*`` in
      - 24
      - constant
@@ -238,24 +238,28 @@ The mean flop clock arrival is 611.7 to 617.3 ps at SS in the west partitions
      - --
    * - ``rst_n`` in
      - 8
-     - -9.9
-     - +20.5
-     - +10.6
+     - -13.1
+     - +20.3
+     - +7.3
      - ``u_agent2/rst_n``
    * - ``scan_*`` in
      - 32 (8 constant)
-     - +13.8
-     - +11.3
-     - +26.4
-     - ``u_agent4/scan_in[3]``
+     - +10.7
+     - +11.1
+     - +26.8
+     - ``u_agent4/scan_in[0]``
    * - ``scan_*`` out
      - 32
-     - +53.1
-     - +33.3
-     - +89.5
+     - +47.3
+     - +33.6
+     - +80.9
      - ``u_agent4/scan_out[1]``
 
-On ``top-r10`` the flat run meets setup at every boundary pin and misses
+On ``top-r12`` (eco) the flat run meets hold at every boundary pin, after the
+routed ECO's delay cells at the core-link inputs, and misses setup at
+``core_up_valid`` of the west partitions (-13.3 ps at ``u_agent5``): the
+flow's hold repair at global route put two buffers on the top's side of
+those pins. On ``top-r10`` the flat run meets setup at every boundary pin and misses
 hold at core-link inputs of the east partitions (down to -8.7 ps at
 ``u_agent2/core_dn_ready``). On ``top-r8`` it had also missed setup at
 ``core_up_valid`` into ``u_agent4`` and ``u_agent0`` (-18.5 and -15.0 ps) and
@@ -286,6 +290,6 @@ budgets do not hold (figures of ``top-r8`` unless named):
   the top allows only 100 ps outside them. The partition's side leaves enough
   that the flat paths keep +92.6 ps.
 
-Every flat miss above is also in the flat timing's own figures (hold -8.7 ps
-on 600 endpoints in ``func``, run ``top-r10`` feed, recorded in
+Every flat miss above is also in the flat timing's own figures (setup
+-13.3 ps on 36 endpoints in ``func``, run ``top-r12`` eco, recorded in
 ``signoff/pending``).
