@@ -202,15 +202,30 @@ puts "RESULT arrivals of $clock at $measured register clock pins, $unclocked pin
 # (FLAT_HOLD_MARGIN, in ps; the routed ECO reads the list). A path into a
 # placed partition is mended at that partition's input pin, since its cells
 # are shared by every copy; a path that starts and ends inside one copy can
-# only be mended inside the partition.
+# only be mended inside the partition. A path from a top-level input port to
+# a register of the top is listed under the margin plus FLAT_PORT_HOLD_MARGIN
+# (ps, 0 unless set): on top-r12 eco at FF func, sign-off read axi_rlast into
+# u_axi/r_last_q at -0.1 ps where this session read +8.0 ps. Launch (through
+# the input delay's reference register) and capture leave the register tree
+# on different branches; sign-off's own extraction is the likely cause, which
+# is not traced. Paths from a port into a partition, which sign-off reads through the
+# partition's Liberty view, keep the margin: on top-r12 eco none of them missed
+# at sign-off, and the extra margin would have given 655 of them a cell.
 if {[info exists ::env(FLAT_HOLD_MARGIN)] && $::env(FLAT_HOLD_MARGIN) ne ""} {
     set margin $::env(FLAT_HOLD_MARGIN)
     if {![string is double -strict $margin]} { fail "FLAT_HOLD_MARGIN '$margin' is not a number" }
+    set port_extra 0
+    if {[info exists ::env(FLAT_PORT_HOLD_MARGIN)] && $::env(FLAT_PORT_HOLD_MARGIN) ne ""} {
+        set port_extra $::env(FLAT_PORT_HOLD_MARGIN)
+        if {![string is double -strict $port_extra] || $port_extra < 0} {
+            fail "FLAT_PORT_HOLD_MARGIN '$port_extra' is not a number of at least 0"
+        }
+    }
     set fixes [open $out/hold_fix.tsv w]
-    puts $fixes "slack_ps\tkind\tfix\tstartpoint\tendpoint"
+    puts $fixes "slack_ps\tkind\tfix\tstartpoint\tendpoint\tmargin_ps"
     set listed 0
     foreach end [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 \
-                     -slack_max $margin] {
+                     -slack_max [expr {$margin + $port_extra}]] {
         # Keep the data path, which the path's pins list after its launch clock
         set pins [lreverse [[$end path] pins]]
         set start [lsearch -exact $pins [get_property $end startpoint]]
@@ -240,11 +255,15 @@ if {[info exists ::env(FLAT_HOLD_MARGIN)] && $::env(FLAT_HOLD_MARGIN) ne ""} {
                 set fix [get_full_name [get_nets -of_objects [lindex $pins $entry]]]
             }
         }
-        puts $fixes [format "%.2f\t%s\t%s\t%s\t%s" [expr {[$end slack] * 1e12}] $kind $fix $start_name $end_name]
+        set path_margin $margin
+        if {$kind eq "top" && [[lindex $pins 0] is_top_level_port]} { set path_margin [expr {$margin + $port_extra}] }
+        if {[$end slack] * 1e12 > $path_margin} continue
+        puts $fixes [format "%.2f\t%s\t%s\t%s\t%s\t%.2f" [expr {[$end slack] * 1e12}] $kind $fix $start_name $end_name \
+                         $path_margin]
         incr listed
     }
     close $fixes
-    puts "RESULT hold paths under $margin ps: $listed listed in hold_fix.tsv"
+    puts "RESULT hold paths under $margin ps, [expr {$margin + $port_extra}] ps from a top-level input port to the top: $listed listed in hold_fix.tsv"
 }
 
 # Give the worst setup slack through each pin of a list (FLAT_SETUP_PINS, one

@@ -94,7 +94,10 @@ LEVELS = {
     },
     "sorotin_cse": {
         "variants": {"feed": {"script": "flow/sorotin_cse/eco.tcl", "rounds": "0"},
-                     "eco": {"script": "flow/sorotin_cse/eco.tcl", "rounds": "env"}},
+                     "eco": {"script": "flow/sorotin_cse/eco.tcl", "rounds": "env",
+                             "files": ["scripts/flat_timing.py", "scripts/flat_timing.tcl",
+                                       "constraints/sorotin_cse_func.sdc", "constraints/sorotin_cse_shift.sdc",
+                                       "views/cse_pll/cse_pll_ss.lib", "views/cse_pll/cse_pll_ff.lib"]}},
         "views": {"script": "scripts/top_views.sh", "tcl": "flow/sorotin_cse/views.tcl",
                   "files": ["flow/common/views_sdc.tcl", "constraints/sorotin_cse_func.sdc",
                             "constraints/sorotin_cse_shift.sdc",
@@ -349,6 +352,11 @@ class Level:
         elif stage["kind"] == "variant":
             names += FINAL["variables"] + ["PRE_GLOBAL_ROUTE_TCL", "FASTROUTE_TCL"]
             files.append(str(ROOT / stage["recipe"]["script"]))
+            # Files that the script reaches through a program, not a hook
+            for name in stage["recipe"].get("files", []):
+                if not (ROOT / name).is_file():
+                    raise StampError(f"{stage['key']}: input {name} not found")
+                files.append(str(ROOT / name))
             rounds = stage["recipe"]["rounds"]
             inputs["var:ECO_ROUNDS"] = os.environ.get("ECO_ROUNDS", "") if rounds == "env" else (rounds or "")
         else:

@@ -62,13 +62,19 @@ puts "ECO: routed top loaded from $routed in [minutes_since $started] min"
 # corners' clock latencies: on top-r10 it saw 2,255 hold endpoints below 0 at
 # the fast corner where sign-off saw 15. Every flat path under the margin gets
 # a delay cell where it enters the top's own register or a partition.
+# A path from a top-level input port to the top's register gets 10 ps more,
+# since sign-off read axi_rlast's hold 8.1 ps worse than flat timing
+# (top-r12 eco, FF func; see flat_timing.tcl). Two rounds:
+# the first round's rerouting moved the route of a status synchronizer's
+# input on top-r12, which then missed hold in shift by 9.6 ps.
 # ECO_HOLD_MARGIN sets another margin, ECO_ROUNDS another count of rounds.
 set setup_margin 5.0
 set hold_margin 6.0
+set port_hold_margin 10.0
 if {[info exists ::env(ECO_HOLD_MARGIN)]} {
   set hold_margin $::env(ECO_HOLD_MARGIN)
 }
-set max_rounds 1
+set max_rounds 2
 if {[info exists ::env(ECO_ROUNDS)]} {
   set max_rounds $::env(ECO_ROUNDS)
 }
@@ -127,10 +133,10 @@ proc report_figures {label values} {
 # flat_timing.py fails on any negative slack, so its status is not the test:
 # every session must have written its list.
 proc flat_hold {label netlist spef} {
-  global hold_margin
+  global hold_margin port_hold_margin
   set out $::env(OBJECTS_DIR)/eco_flat_$label
   file delete -force $out
-  catch {exec env FLAT_HOLD_MARGIN=$hold_margin python3 $::env(PROJECT_DIR)/scripts/flat_timing.py \
+  catch {exec env FLAT_HOLD_MARGIN=$hold_margin FLAT_PORT_HOLD_MARGIN=$port_hold_margin python3 $::env(PROJECT_DIR)/scripts/flat_timing.py \
     --netlist sorotin_cse=$netlist --spef sorotin_cse=$spef \
     --netlist cse_agent=$::env(ECO_AGENT_NETLIST) --spef cse_agent=$::env(ECO_AGENT_SPEF) \
     --out $out --jobs 2 > $::env(LOG_DIR)/6_eco_flat_$label.log 2>@1}
@@ -142,7 +148,9 @@ proc flat_hold {label netlist spef} {
         utl::error FLW 1074 "flat timing ($label) wrote no $list, see 6_eco_flat_$label.log"
       }
       set input [open $list]
-      gets $input
+      if {[gets $input] != "slack_ps\tkind\tfix\tstartpoint\tendpoint\tmargin_ps"} {
+        utl::error FLW 1078 "flat timing ($label) wrote $list with other columns than this ECO reads"
+      }
       while {[gets $input line] >= 0} {
         lappend paths [list $corner {*}[split $line "\t"]]
       }
@@ -325,12 +333,12 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
   set needs {}
   set inside 0
   foreach path $flat_paths {
-    lassign $path corner slack kind fix
+    lassign $path corner slack kind fix start end margin
     if {$kind == "inside"} {
       incr inside
       continue
     }
-    set need [expr {$hold_margin - $slack}]
+    set need [expr {$margin - $slack}]
     if {![dict exists $needs $fix $corner] || [dict get $needs $fix $corner] < $need} {
       dict set needs $fix $corner $need
     }

@@ -49,8 +49,26 @@ set_layer_rc -layer M7 -resistance 0.0138 -capacitance 0.232
 # nearly all of them under the 320 ps of the slow corner's Liberty.
 set ::env(SLEW_MARGIN) 30
 
-# Repair hold to 5 ps on global-route parasitics
-# The tree step repairs to HOLD_SLACK_MARGIN (10 ps) on placement estimates;
-# with the routes known, 5 ps leaves 39 endpoints to repair (top-r8).
-set ::env(HOLD_SLACK_MARGIN) 5
+# Repair setup alone on global-route parasitics
+# This session loads both corners, whose clock latencies it mixes, and its
+# timing reads the partitions through their Liberty views. On top-r12 its hold
+# repair found 953 endpoints and added 1,206 hold buffers, where the routed
+# base's flat timing missed hold on 29 at FF. Two of those buffers, on
+# core1_up_valid and core5_up_valid before the west partitions, cost the
+# partitions' ingress 36 setup endpoints in flat timing (-13.3 ps at SS),
+# which the partition's Liberty view reads about 20 ps better. Hold at the top
+# is mended after routing by the routed ECO, from flat timing of both levels,
+# one corner and mode a session, within each pin's flat setup slack. The
+# flow's repair_timing_helper calls repair_timing without -setup or -hold,
+# which repairs both: here such a call repairs setup only.
+if { [info commands ::repair_timing_stock] == "" } {
+  rename ::repair_timing ::repair_timing_stock
+  proc ::repair_timing { args } {
+    if { [lsearch -exact $args -setup] < 0 && [lsearch -exact $args -hold] < 0 } {
+      lappend args -setup
+      puts "global_route_pre.tcl: hold repair is left to the routed ECO, setup repaired alone"
+    }
+    uplevel 1 [list ::repair_timing_stock {*}$args]
+  }
+}
 source $::env(PROJECT_DIR)/flow/sorotin_cse/clock_balance.tcl
