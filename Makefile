@@ -94,7 +94,7 @@ $(AGENT_ECO_RES)/6_final.gds: $(AGENT_RES)/6_final.gds
 agent-views: $(AGENT_VIEWS_DONE)
 
 $(AGENT_VIEWS_DONE): $(AGENT_FINAL)/6_final.gds
-	+$(STAMP_RUN) cse_agent $@ -- env AGENT_VARIANT=$(AGENT_VARIANT) NUM_CORES=$(NUM_CORES) bash scripts/agent_views.sh
+	+$(STAMP_RUN) cse_agent $@ -- env AGENT_VARIANT=$(AGENT_VARIANT) NUM_CORES=$(NUM_CORES) bash scripts/write_views.sh cse_agent
 
 # Top through global placement, and to GDS on the partition's views
 # Synthesis keeps the partition a black box, so it runs before the views exist.
@@ -141,7 +141,7 @@ $(TOP_ECO_RES)/6_final.gds: $(TOP_RES)/6_final.gds $(AGENT_FINAL)/6_final.gds
 top-views: $(TOP_VIEWS_DONE)
 
 $(TOP_VIEWS_DONE): $(TOP_FINAL)/6_final.gds $(AGENT_VIEWS_DONE)
-	+$(STAMP_RUN) sorotin_cse $@ -- env TOP_VARIANT=$(TOP_VARIANT) NUM_CORES=$(NUM_CORES) bash scripts/top_views.sh
+	+$(STAMP_RUN) sorotin_cse $@ -- env TOP_VARIANT=$(TOP_VARIANT) NUM_CORES=$(NUM_CORES) bash scripts/write_views.sh sorotin_cse
 
 views: agent-views top-views
 

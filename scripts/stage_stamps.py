@@ -86,7 +86,7 @@ FINAL = ORFS_STAGES[-1]
 LEVELS = {
     "cse_agent": {
         "variants": {"eco": {"script": "flow/cse_agent/eco.tcl", "rounds": None}},
-        "views": {"script": "scripts/agent_views.sh", "tcl": "flow/cse_agent/views.tcl",
+        "views": {"script": "scripts/write_views.sh", "tcl": "flow/cse_agent/views.tcl",
                   "files": ["flow/common/views_sdc.tcl", "constraints/cse_agent_func.sdc",
                             "constraints/cse_agent_shift.sdc"],
                   "variant": "agent_variant"},
@@ -98,7 +98,7 @@ LEVELS = {
                              "files": ["scripts/flat_timing.py", "scripts/flat_timing.tcl",
                                        "constraints/sorotin_cse_func.sdc", "constraints/sorotin_cse_shift.sdc",
                                        "views/cse_pll/cse_pll_ss.lib", "views/cse_pll/cse_pll_ff.lib"]}},
-        "views": {"script": "scripts/top_views.sh", "tcl": "flow/sorotin_cse/views.tcl",
+        "views": {"script": "scripts/write_views.sh", "tcl": "flow/sorotin_cse/views.tcl",
                   "files": ["flow/common/views_sdc.tcl", "constraints/sorotin_cse_func.sdc",
                             "constraints/sorotin_cse_shift.sdc",
                             "build/cse_agent/views/cse_agent_slow.lib", "build/cse_agent/views/cse_agent_typical.lib",

@@ -30,7 +30,7 @@ lef = "views/cse_pll/cse_pll.lef"
 lib = { slow = "views/cse_pll/cse_pll_ss.lib", typical = "views/cse_pll/cse_pll_tt.lib", fast = "views/cse_pll/cse_pll_ff.lib" }
 model = ["views/cse_pll/cse_pll_model.sv"]
 
-# The partition's hand-off views, written by scripts/agent_views.sh
+# The partition's hand-off views, written by scripts/write_views.sh
 [[macro]]
 name = "cse_agent"
 lef = "build/cse_agent/views/cse_agent.lef"

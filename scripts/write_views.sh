@@ -1,16 +1,31 @@
 #!/usr/bin/env bash
-# Save agent hand-off views
+# Hand-off views of one level: scripts/write_views.sh cse_agent|sorotin_cse
+# The partition's folders and variant come from AGENT_WORK, AGENT_VARIANT and
+# AGENT_VIEWS, the top's from TOP_WORK, TOP_VARIANT and TOP_VIEWS.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
-work=${AGENT_WORK:-$root/build/cse_agent}
 cores=${NUM_CORES:-6}
-variant=${AGENT_VARIANT:-eco}
-design=cse_agent
+design=${1:-}
+case "$design" in
+  cse_agent)
+    work=${AGENT_WORK:-$root/build/cse_agent}
+    variant=${AGENT_VARIANT:-eco}
+    views=${AGENT_VIEWS:-$work/views}
+    ;;
+  sorotin_cse)
+    work=${TOP_WORK:-$root/build/sorotin_cse}
+    variant=${TOP_VARIANT:-eco}
+    views=${TOP_VIEWS:-$work/views}
+    ;;
+  *)
+    echo "VIEWS FAIL: give the level, cse_agent or sorotin_cse, not '$design'"
+    exit 1
+    ;;
+esac
 results=$work/results/asap7/$design/$variant
 logs=$work/logs/asap7/$design/$variant
-views=${AGENT_VIEWS:-$work/views}
 
 # Check the routed layout is there
 for file in 6_final.odb 6_final.v 6_final.spef 6_final.gds; do
@@ -42,13 +57,20 @@ session() {
 for corner in slow typical fast; do
   start=$SECONDS
   VIEW_CORNER=$corner VIEWS_DIR=$views session "$root/flow/$design/views.tcl" "views_$corner"
-  grep -E "^(worst slack|Insertion delay|Abstract:|Wrote)" "$logs/views_$corner.log" || true
+  grep -E "^(worst slack|Insertion delay|Abstract:|Driving cells|Wrote)" "$logs/views_$corner.log" || true
   echo "Wrote the $corner view in $((SECONDS - start)) s"
 done
 
-# Find the typical libraries that the netlist links to
+# Find the typical libraries that the netlist links to: the partition's
+# memories from the flow, the top's blocks from their views
 cells=$(flow print-TC_NLDM_LIB_FILES | sed -n 's/^TC_NLDM_LIB_FILES: //p')
-blocks=$(flow print-ADDITIONAL_LIBS | sed -n 's/^ADDITIONAL_LIBS: //p')
+if [ "$design" = cse_agent ]; then
+  blocks=$(flow print-ADDITIONAL_LIBS | sed -n 's/^ADDITIONAL_LIBS: //p')
+else
+  agent_views=$(flow print-AGENT_VIEWS | sed -n 's/^AGENT_VIEWS: //p')
+  pll_views=$(flow print-PLL_VIEWS | sed -n 's/^PLL_VIEWS: //p')
+  blocks="$agent_views/cse_agent_typical.lib $pll_views/cse_pll_tt.lib"
+fi
 read -ra typical <<< "$cells $blocks"
 if [ -z "$cells" ]; then
   echo "VIEWS FAIL: the flow gives no typical cell libraries"
