@@ -110,10 +110,9 @@ set_false_path -hold -from [get_ports {rst_n rst_ref_n}]
 
 # PLL lock
 # lock changes with no relation to any clock and is read only through the lock
-# synchronizer. The PLL's timing views give lock no arc, so no path starts at it
-# and none is timed: an exception from it would constrain nothing (OpenSTA
-# rejects u_pll/lock as a start point, STA-1554), so none is written. The
-# synchronizer's two stages bound its effect, as for any asynchronous input.
+# synchronizer on the reference root, so its path is bounded without a hold check.
+set_max_delay 1000 -ignore_clock_latency -from [get_pins u_pll/lock]
+set_false_path -hold -from [get_pins u_pll/lock]
 
 # Reference and core crossings
 # clk_ref and clk_core have no fixed phase. Every signal between them passes a
