@@ -202,15 +202,15 @@ puts "RESULT arrivals of $clock at $measured register clock pins, $unclocked pin
 # (FLAT_HOLD_MARGIN, in ps; the routed ECO reads the list). A path into a
 # placed partition is mended at that partition's input pin, since its cells
 # are shared by every copy; a path that starts and ends inside one copy can
-# only be mended inside the partition. A path from a top-level input port to
-# a register of the top is listed under the margin plus FLAT_PORT_HOLD_MARGIN
-# (ps, 0 unless set): on top-r12 eco at FF func, sign-off read axi_rlast into
-# u_axi/r_last_q at -0.1 ps where this session read +8.0 ps. Launch (through
-# the input delay's reference register) and capture leave the register tree
-# on different branches; sign-off's own extraction is the likely cause, which
-# is not traced. Paths from a port into a partition, which sign-off reads through the
-# partition's Liberty view, keep the margin: on top-r12 eco none of them missed
-# at sign-off, and the extra margin would have given 655 of them a cell.
+# only be mended inside the partition. A path from a top-level input port is
+# listed under the margin plus FLAT_PORT_HOLD_MARGIN (ps, 0 unless set). The
+# constraints give each port its delay from the register nearest the mean clock
+# arrival (at_mean_arrival of the sign-off helper), taken over the registers
+# that the session sees: sign-off at the top sees the top's own registers and
+# takes u_merge/entry_full[5] (343.3 ps at FF, top-r12 eco), while this session
+# sees both levels' registers and takes u_agent5/u_egress/skid_data[16] (351.4
+# ps). Every path from a port then reads 8.1 ps better here: axi_rlast into
+# u_axi/r_last_q read +8.0 ps here and -0.1 ps at sign-off.
 if {[info exists ::env(FLAT_HOLD_MARGIN)] && $::env(FLAT_HOLD_MARGIN) ne ""} {
     set margin $::env(FLAT_HOLD_MARGIN)
     if {![string is double -strict $margin]} { fail "FLAT_HOLD_MARGIN '$margin' is not a number" }
@@ -256,14 +256,14 @@ if {[info exists ::env(FLAT_HOLD_MARGIN)] && $::env(FLAT_HOLD_MARGIN) ne ""} {
             }
         }
         set path_margin $margin
-        if {$kind eq "top" && [[lindex $pins 0] is_top_level_port]} { set path_margin [expr {$margin + $port_extra}] }
+        if {[[lindex $pins 0] is_top_level_port]} { set path_margin [expr {$margin + $port_extra}] }
         if {[$end slack] * 1e12 > $path_margin} continue
         puts $fixes [format "%.2f\t%s\t%s\t%s\t%s\t%.2f" [expr {[$end slack] * 1e12}] $kind $fix $start_name $end_name \
                          $path_margin]
         incr listed
     }
     close $fixes
-    puts "RESULT hold paths under $margin ps, [expr {$margin + $port_extra}] ps from a top-level input port to the top: $listed listed in hold_fix.tsv"
+    puts "RESULT hold paths under $margin ps, [expr {$margin + $port_extra}] ps from a top-level input port: $listed listed in hold_fix.tsv"
 }
 
 # Give the worst setup slack through each pin of a list (FLAT_SETUP_PINS, one

@@ -62,9 +62,10 @@ puts "ECO: routed top loaded from $routed in [minutes_since $started] min"
 # corners' clock latencies: on top-r10 it saw 2,255 hold endpoints below 0 at
 # the fast corner where sign-off saw 15. Every flat path under the margin gets
 # a delay cell where it enters the top's own register or a partition.
-# A path from a top-level input port to the top's register gets 10 ps more,
-# since sign-off read axi_rlast's hold 8.1 ps worse than flat timing
-# (top-r12 eco, FF func; see flat_timing.tcl). Two rounds:
+# A path from a top-level input port gets 10 ps more: flat timing takes the
+# ports' reference register from both levels, sign-off from the top alone, so
+# such paths read 8.1 ps better flat (top-r12 eco, FF; see flat_timing.tcl).
+# Two rounds:
 # the first round's rerouting moved the route of a status synchronizer's
 # input on top-r12, which then missed hold in shift by 9.6 ps.
 # ECO_HOLD_MARGIN sets another margin, ECO_ROUNDS another count of rounds.
