@@ -104,12 +104,45 @@ close $report
 if {[llength $loaded]} { fail "[llength $loaded] loaded nets have no parasitics, first [lindex $loaded 0]" }
 puts "  every loaded net is annotated"
 
-# Read the constraints
+# Read the constraints, with the ports' reference registers taken as sign-off
+# takes them at the top
+# The constraints give each port its delay from the register nearest the mean
+# clock arrival (at_mean_arrival of the sign-off helper). Sign-off reads the top
+# with each partition as a block and leaves blocks out of that mean, so its
+# reference is one of the top's own registers (u_merge/entry_full[5] at FF func
+# on top-r12 eco). Here the partitions are hierarchy, and with their registers
+# in the mean this session took u_agent5/u_egress/skid_data[16], 8.1 ps later,
+# so every path from a port read 8.1 ps better in hold and worse in setup than
+# at sign-off. While the constraints are read, the helper's register list
+# (sta::all_registers, which it calls by that name) leaves out the placed
+# partitions' registers; the constraints' own all_registers is not changed.
 set ::clock_tree_built 1
+rename ::sta::all_registers ::sta::flat_all_registers_stock
+proc ::sta::all_registers {args} {
+    set found {}
+    foreach object [uplevel 1 [list ::sta::flat_all_registers_stock {*}$args]] {
+        set name [get_full_name $object]
+        set inside 0
+        foreach instance $::flat_instances {
+            if {[string match $instance/* $name]} { set inside 1; break }
+        }
+        if {!$inside} { lappend found $object }
+    }
+    return $found
+}
+set ::flat_instances $instances
 foreach sdc $::env(FLAT_SDC) {
-    if {![file readable $sdc]} { fail "$sdc not found" }
+    if {![file readable $sdc]} { rename ::sta::all_registers {}; rename ::sta::flat_all_registers_stock ::sta::all_registers; fail "$sdc not found" }
     read_sdc $sdc
     puts "  read $sdc"
+}
+rename ::sta::all_registers {}
+rename ::sta::flat_all_registers_stock ::sta::all_registers
+if {[array exists ::clock_arrival::chosen]} {
+    foreach key [lsort [array names ::clock_arrival::chosen]] {
+        lassign [split $key ,] clock pin
+        puts "  ports of $clock count from $pin"
+    }
 }
 set_propagated_clock [all_clocks]
 
@@ -202,30 +235,15 @@ puts "RESULT arrivals of $clock at $measured register clock pins, $unclocked pin
 # (FLAT_HOLD_MARGIN, in ps; the routed ECO reads the list). A path into a
 # placed partition is mended at that partition's input pin, since its cells
 # are shared by every copy; a path that starts and ends inside one copy can
-# only be mended inside the partition. A path from a top-level input port is
-# listed under the margin plus FLAT_PORT_HOLD_MARGIN (ps, 0 unless set). The
-# constraints give each port its delay from the register nearest the mean clock
-# arrival (at_mean_arrival of the sign-off helper), taken over the registers
-# that the session sees: sign-off at the top sees the top's own registers and
-# takes u_merge/entry_full[5] (343.3 ps at FF, top-r12 eco), while this session
-# sees both levels' registers and takes u_agent5/u_egress/skid_data[16] (351.4
-# ps). Every path from a port then reads 8.1 ps better here: axi_rlast into
-# u_axi/r_last_q read +8.0 ps here and -0.1 ps at sign-off.
+# only be mended inside the partition.
 if {[info exists ::env(FLAT_HOLD_MARGIN)] && $::env(FLAT_HOLD_MARGIN) ne ""} {
     set margin $::env(FLAT_HOLD_MARGIN)
     if {![string is double -strict $margin]} { fail "FLAT_HOLD_MARGIN '$margin' is not a number" }
-    set port_extra 0
-    if {[info exists ::env(FLAT_PORT_HOLD_MARGIN)] && $::env(FLAT_PORT_HOLD_MARGIN) ne ""} {
-        set port_extra $::env(FLAT_PORT_HOLD_MARGIN)
-        if {![string is double -strict $port_extra] || $port_extra < 0} {
-            fail "FLAT_PORT_HOLD_MARGIN '$port_extra' is not a number of at least 0"
-        }
-    }
     set fixes [open $out/hold_fix.tsv w]
-    puts $fixes "slack_ps\tkind\tfix\tstartpoint\tendpoint\tmargin_ps"
+    puts $fixes "slack_ps\tkind\tfix\tstartpoint\tendpoint"
     set listed 0
     foreach end [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 \
-                     -slack_max [expr {$margin + $port_extra}]] {
+                     -slack_max $margin] {
         # Keep the data path, which the path's pins list after its launch clock
         set pins [lreverse [[$end path] pins]]
         set start [lsearch -exact $pins [get_property $end startpoint]]
@@ -255,15 +273,11 @@ if {[info exists ::env(FLAT_HOLD_MARGIN)] && $::env(FLAT_HOLD_MARGIN) ne ""} {
                 set fix [get_full_name [get_nets -of_objects [lindex $pins $entry]]]
             }
         }
-        set path_margin $margin
-        if {[[lindex $pins 0] is_top_level_port]} { set path_margin [expr {$margin + $port_extra}] }
-        if {[$end slack] * 1e12 > $path_margin} continue
-        puts $fixes [format "%.2f\t%s\t%s\t%s\t%s\t%.2f" [expr {[$end slack] * 1e12}] $kind $fix $start_name $end_name \
-                         $path_margin]
+        puts $fixes [format "%.2f\t%s\t%s\t%s\t%s" [expr {[$end slack] * 1e12}] $kind $fix $start_name $end_name]
         incr listed
     }
     close $fixes
-    puts "RESULT hold paths under $margin ps, [expr {$margin + $port_extra}] ps from a top-level input port: $listed listed in hold_fix.tsv"
+    puts "RESULT hold paths under $margin ps: $listed listed in hold_fix.tsv"
 }
 
 # Give the worst setup slack through each pin of a list (FLAT_SETUP_PINS, one

@@ -62,16 +62,12 @@ puts "ECO: routed top loaded from $routed in [minutes_since $started] min"
 # corners' clock latencies: on top-r10 it saw 2,255 hold endpoints below 0 at
 # the fast corner where sign-off saw 15. Every flat path under the margin gets
 # a delay cell where it enters the top's own register or a partition.
-# A path from a top-level input port gets 10 ps more: flat timing takes the
-# ports' reference register from both levels, sign-off from the top alone, so
-# such paths read 8.1 ps better flat (top-r12 eco, FF; see flat_timing.tcl).
 # Two rounds:
 # the first round's rerouting moved the route of a status synchronizer's
 # input on top-r12, which then missed hold in shift by 9.6 ps.
 # ECO_HOLD_MARGIN sets another margin, ECO_ROUNDS another count of rounds.
 set setup_margin 5.0
 set hold_margin 6.0
-set port_hold_margin 10.0
 if {[info exists ::env(ECO_HOLD_MARGIN)]} {
   set hold_margin $::env(ECO_HOLD_MARGIN)
 }
@@ -134,10 +130,10 @@ proc report_figures {label values} {
 # flat_timing.py fails on any negative slack, so its status is not the test:
 # every session must have written its list.
 proc flat_hold {label netlist spef} {
-  global hold_margin port_hold_margin
+  global hold_margin
   set out $::env(OBJECTS_DIR)/eco_flat_$label
   file delete -force $out
-  catch {exec env FLAT_HOLD_MARGIN=$hold_margin FLAT_PORT_HOLD_MARGIN=$port_hold_margin python3 $::env(PROJECT_DIR)/scripts/flat_timing.py \
+  catch {exec env FLAT_HOLD_MARGIN=$hold_margin python3 $::env(PROJECT_DIR)/scripts/flat_timing.py \
     --netlist sorotin_cse=$netlist --spef sorotin_cse=$spef \
     --netlist cse_agent=$::env(ECO_AGENT_NETLIST) --spef cse_agent=$::env(ECO_AGENT_SPEF) \
     --out $out --jobs 2 > $::env(LOG_DIR)/6_eco_flat_$label.log 2>@1}
@@ -149,7 +145,7 @@ proc flat_hold {label netlist spef} {
         utl::error FLW 1074 "flat timing ($label) wrote no $list, see 6_eco_flat_$label.log"
       }
       set input [open $list]
-      if {[gets $input] != "slack_ps\tkind\tfix\tstartpoint\tendpoint\tmargin_ps"} {
+      if {[gets $input] != "slack_ps\tkind\tfix\tstartpoint\tendpoint"} {
         utl::error FLW 1078 "flat timing ($label) wrote $list with other columns than this ECO reads"
       }
       while {[gets $input line] >= 0} {
@@ -334,12 +330,12 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
   set needs {}
   set inside 0
   foreach path $flat_paths {
-    lassign $path corner slack kind fix start end margin
+    lassign $path corner slack kind fix
     if {$kind == "inside"} {
       incr inside
       continue
     }
-    set need [expr {$margin - $slack}]
+    set need [expr {$hold_margin - $slack}]
     if {![dict exists $needs $fix $corner] || [dict get $needs $fix $corner] < $need} {
       dict set needs $fix $corner $need
     }
