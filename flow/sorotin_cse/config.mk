@@ -20,6 +20,12 @@ PLL_SLOW_LIB   ?= $(PLL_VIEWS)/cse_pll_ss.lib
 PLL_FAST_LIB   ?= $(PLL_VIEWS)/cse_pll_ff.lib
 export PROJECT_DIR AGENT_VIEWS PLL_VIEWS
 
+# The partition's final netlist and parasitics, which flat timing of both
+# levels reads in the global-route stage (flat_hold.tcl); make top-eco names
+# those of the partition's final variant, the same files.
+export ECO_AGENT_NETLIST ?= $(AGENT_VIEWS)/cse_agent.v
+export ECO_AGENT_SPEF    ?= $(AGENT_VIEWS)/cse_agent_typical.spef
+
 # Synthesis keeps the partition a black box, so it runs before the partition's
 # views exist (as in CI); every later step needs them.
 AGENT_LEF_FOUND = $(wildcard $(AGENT_LEF))

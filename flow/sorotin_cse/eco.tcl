@@ -57,53 +57,23 @@ set_placement_padding -global \
 puts "ECO: routed top loaded from $routed in [minutes_since $started] min"
 
 # Hold settings
-# The hold paths come from flat timing of both levels, one corner and mode a
-# session, as sign-off times them. The flow's own two-corner session mixes the
-# corners' clock latencies: on top-r10 it saw 2,255 hold endpoints below 0 at
-# the fast corner where sign-off saw 15. Every flat path under the margin gets
-# a delay cell where it enters the top's own register or a partition.
-# Two rounds:
-# the first round's rerouting moved the route of a status synchronizer's
-# input on top-r12, which then missed hold in shift by 9.6 ps.
-# ECO_HOLD_MARGIN sets another margin, ECO_ROUNDS another count of rounds.
-set setup_margin 5.0
-set hold_margin 6.0
+# The delay cells and their settings are in flat_hold.tcl, which the
+# global-route stage uses too. Two rounds: the first round's rerouting moved
+# the route of a status synchronizer's input on top-r12, which then missed
+# hold in shift by 9.6 ps. ECO_HOLD_MARGIN sets another margin, ECO_ROUNDS
+# another count of rounds.
+source $::env(PROJECT_DIR)/flow/sorotin_cse/flat_hold.tcl
+set ::flat_hold::stem 6_eco
+set ::flat_hold::prefix ECO
 if {[info exists ::env(ECO_HOLD_MARGIN)]} {
-  set hold_margin $::env(ECO_HOLD_MARGIN)
+  set ::flat_hold::hold_margin $::env(ECO_HOLD_MARGIN)
 }
 set max_rounds 2
 if {[info exists ::env(ECO_ROUNDS)]} {
   set max_rounds $::env(ECO_ROUNDS)
 }
 if {$max_rounds > 0} {
-  foreach name {ECO_AGENT_NETLIST ECO_AGENT_SPEF} {
-    if {![info exists ::env($name)] || ![file exists $::env($name)]} {
-      utl::error FLW 1073 "$name does not name the partition's final netlist or parasitics"
-    }
-  }
-}
-
-# Delay cells, shortest first, with their delay at FF in ps
-# At 20 ps input slew and 1.5 fF, HB1 to HB4 (LVT) take 31, 42, 54 and 67 ps
-# at SS. Where none of them fits the setup slack, a buffer (14 or 12 ps at FF,
-# 24 or 20 ps at SS) gives part of the need.
-set delay_cells {HB1xp67_ASAP7_75t_L 16.9 HB2xp67_ASAP7_75t_L 24.0 HB3xp67_ASAP7_75t_L 30.7 HB4xp67_ASAP7_75t_L 37.9}
-set small_cells {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL}
-
-# A register input in the top with setup to spare gets a cell whose own delay
-# at FF exceeds the need by 15 ps. On top-r10 the HB1 at a status
-# synchronizer, driven over a long wire, gained 4 ps where this session
-# measured 33.
-set spare_setup 100.0
-set spare_hold 15.0
-
-# Give the slack of a pin's worst path in picoseconds
-proc pin_slack {pin delay scene} {
-  set path [lindex [find_timing_paths -path_delay $delay -scenes $scene -to $pin] 0]
-  if {$path == ""} {
-    return ""
-  }
-  return [expr {[$path slack] * 1e12}]
+  ::flat_hold::check_inputs
 }
 
 proc worst_slack_ps {delay scene} {
@@ -124,90 +94,6 @@ proc report_figures {label values} {
   puts [format "ECO: %s, setup %s ps at slow (%d endpoints below 0), %d slew and %d capacitance violations" \
     $label [dict get $values setup_ps] [dict get $values setup_endpoints] \
     [dict get $values slew_pins] [dict get $values capacitance_pins]]
-}
-
-# Time both levels flat and collect the hold paths under the margin
-# flat_timing.py fails on any negative slack, so its status is not the test:
-# every session must have written its list.
-proc flat_hold {label netlist spef} {
-  global hold_margin
-  set out $::env(OBJECTS_DIR)/eco_flat_$label
-  file delete -force $out
-  catch {exec env FLAT_HOLD_MARGIN=$hold_margin python3 $::env(PROJECT_DIR)/scripts/flat_timing.py \
-    --netlist sorotin_cse=$netlist --spef sorotin_cse=$spef \
-    --netlist cse_agent=$::env(ECO_AGENT_NETLIST) --spef cse_agent=$::env(ECO_AGENT_SPEF) \
-    --out $out --jobs 2 > $::env(LOG_DIR)/6_eco_flat_$label.log 2>@1}
-  set paths {}
-  foreach mode {func shift} {
-    foreach corner {slow fast} {
-      set list $out/${mode}_$corner/hold_fix.tsv
-      if {![file exists $list]} {
-        utl::error FLW 1074 "flat timing ($label) wrote no $list, see 6_eco_flat_$label.log"
-      }
-      set input [open $list]
-      if {[gets $input] != "slack_ps\tkind\tfix\tstartpoint\tendpoint"} {
-        utl::error FLW 1078 "flat timing ($label) wrote $list with other columns than this ECO reads"
-      }
-      while {[gets $input line] >= 0} {
-        lappend paths [list $corner {*}[split $line "\t"]]
-      }
-      close $input
-    }
-  }
-  set summary {}
-  set input [open $out/flat_timing.tsv]
-  gets $input
-  while {[gets $input line] >= 0} {
-    lassign [split $line "\t"] mode corner check worst total failing
-    dict set summary "$mode $corner $check" [list $worst $failing]
-  }
-  close $input
-  if {[dict size $summary] != 8} {
-    utl::error FLW 1076 "flat timing ($label) gave [dict size $summary] of 8 figures, see 6_eco_flat_$label.log"
-  }
-  return [list $paths $summary]
-}
-
-# Give the flat setup slack at slow through each pin, the worse of both modes
-proc flat_setup {label pins netlist spef} {
-  set out $::env(OBJECTS_DIR)/eco_flat_${label}_setup
-  file delete -force $out
-  file mkdir $out
-  set list $out/pins.txt
-  set output [open $list w]
-  puts $output [join $pins \n]
-  close $output
-  catch {exec env FLAT_SETUP_PINS=$list python3 $::env(PROJECT_DIR)/scripts/flat_timing.py \
-    --netlist sorotin_cse=$netlist --spef sorotin_cse=$spef \
-    --netlist cse_agent=$::env(ECO_AGENT_NETLIST) --spef cse_agent=$::env(ECO_AGENT_SPEF) \
-    --corners slow --out $out --jobs 2 > $::env(LOG_DIR)/6_eco_flat_${label}_setup.log 2>@1}
-  set slacks {}
-  foreach mode {func shift} {
-    set table $out/${mode}_slow/setup_at_pins.tsv
-    if {![file exists $table]} {
-      utl::error FLW 1077 "flat timing ($label) wrote no $table, see 6_eco_flat_${label}_setup.log"
-    }
-    set input [open $table]
-    gets $input
-    while {[gets $input line] >= 0} {
-      lassign [split $line "\t"] pin slack
-      if {$slack == "-"} {
-        continue
-      }
-      if {![dict exists $slacks $pin] || [dict get $slacks $pin] > $slack} {
-        dict set slacks $pin $slack
-      }
-    }
-    close $input
-  }
-  return $slacks
-}
-
-proc report_flat {label summary} {
-  foreach key [lsort [dict keys $summary]] {
-    lassign [dict get $summary $key] worst failing
-    puts [format "ECO: %s, flat %-17s worst %7.1f ps, %d endpoints below 0" $label $key $worst $failing]
-  }
 }
 
 # Record each instance's master and each net's pins
@@ -234,75 +120,6 @@ proc snapshot {block} {
   return [list $masters $nets]
 }
 
-# Put the smallest delay cell that covers the hold need in front of a pin
-# A cell gains less than its own delay where it sharpens the slew at the pin,
-# which raises the hold time, so each cell is judged by the change that this
-# session measures at the pin. The clock latencies, which this session mixes,
-# cancel in that change. A cell must leave the flat setup slack, less the
-# setup that it costs, above the margin; where none covers the need, the
-# largest that fits is kept.
-proc try_cell {pin cell before} {
-  insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name eco_hold -net_name eco_hold_net
-  lassign $before hold_fast hold_slow setup
-  return [list [expr {[pin_slack $pin min fast] - $hold_fast}] [expr {[pin_slack $pin min slow] - $hold_slow}] \
-            [expr {$setup - [pin_slack $pin max slow]}]]
-}
-
-proc undo_cell {iterm net} {
-  set delay_net [$iterm getNet]
-  set buffer [[$delay_net getFirstOutput] getInst]
-  $iterm disconnect
-  $iterm connect $net
-  odb::dbInst_destroy $buffer
-  odb::dbNet_destroy $delay_net
-}
-
-proc add_delay_cell {name kind need_fast need_slow setup_slack setup_margin} {
-  global delay_cells small_cells spare_setup spare_hold
-  set pin [get_pins -quiet $name]
-  if {[llength $pin] != 1 || [get_property $pin direction] != "input"} {
-    utl::error FLW 983 "hold fix $name is not one cell input"
-  }
-  set iterm [sta::sta_to_db_pin $pin]
-  set net [$iterm getNet]
-  set before [list [pin_slack $pin min fast] [pin_slack $pin min slow] [pin_slack $pin max slow]]
-  if {[lsearch $before ""] >= 0} {
-    return [list "" 0 0]
-  }
-
-  # Take the first delay cell that covers the need within the setup slack
-  set floor 0.0
-  if {$kind == "top" && $setup_slack >= $spare_setup} {
-    set floor [expr {$need_fast + $spare_hold}]
-  }
-  set fitting ""
-  foreach {cell delay} $delay_cells {
-    if {$delay < $floor && $cell != [lindex $delay_cells end-1]} {
-      continue
-    }
-    lassign [try_cell $pin $cell $before] gain_fast gain_slow cost
-    set fits [expr {$setup_slack - $cost >= $setup_margin}]
-    if {$fits && $gain_fast >= $need_fast && $gain_slow >= $need_slow} {
-      return [list $cell $gain_fast $cost]
-    }
-    undo_cell $iterm $net
-    if {!$fits} {
-      break
-    }
-    set fitting $cell
-  }
-
-  # Keep the largest that fits, or else a buffer that fits
-  foreach cell [concat $fitting $small_cells] {
-    lassign [try_cell $pin $cell $before] gain_fast gain_slow cost
-    if {$setup_slack - $cost >= $setup_margin} {
-      return [list $cell $gain_fast $cost]
-    }
-    undo_cell $iterm $net
-  }
-  return [list "" 0 0]
-}
-
 # Extraction runs on a written copy in a session of its own, because it drops
 # the router's patches from the database that it reads.
 set extract_script $::env(OBJECTS_DIR)/6_eco_extract.tcl
@@ -318,68 +135,28 @@ report_figures "before" [figures]
 set netlist $routed/6_final.v
 set spef $routed/6_final.spef
 if {$max_rounds > 0} {
-  lassign [flat_hold base $netlist $spef] flat_paths flat_summary
-  report_flat "before" $flat_summary
+  lassign [::flat_hold::flat_hold base $netlist $spef] flat_paths flat_summary
+  ::flat_hold::report_flat "before" $flat_summary
 }
 
 # Repair rounds
 # Rerouting moves some untouched neighbours, so each round is judged on its own
 # extracted layout.
 for {set round 1} {$round <= $max_rounds} {incr round} {
-  # Gather each pin's need at each corner
-  set needs {}
-  set inside 0
-  foreach path $flat_paths {
-    lassign $path corner slack kind fix
-    if {$kind == "inside"} {
-      incr inside
-      continue
-    }
-    set need [expr {$hold_margin - $slack}]
-    if {![dict exists $needs $fix $corner] || [dict get $needs $fix $corner] < $need} {
-      dict set needs $fix $corner $need
-    }
-    dict set needs $fix kind $kind
-  }
-  if {$inside} {
-    utl::warn FLW 1075 "$inside hold paths under the margin lie inside one partition copy, where the top can't mend them"
-  }
-  if {[dict size $needs] == 0} {
-    puts "ECO: no hold path under $hold_margin ps is left for the top to mend"
-    break
-  }
   set round_start [clock seconds]
   lassign [snapshot $block] masters nets
 
-  # Open the routed layout for changes
+  # Open the routed layout for changes, with the global router's layers of
+  # global_route_pre.tcl (M8 at no capacity)
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-M8
   global_route -start_incremental
 
   # Give each pin a delay cell within its flat setup slack
-  set setup_slacks [flat_setup round$round [dict keys $needs] $netlist $spef]
-  set cells_used {}
-  set short 0
-  set report [open $::env(REPORTS_DIR)/6_eco_hold_$round.tsv w]
-  puts $report "pin\tneed_fast_ps\tneed_slow_ps\tsetup_ps\tcell\tgain_fast_ps\tsetup_cost_ps"
-  foreach fix [lsort [dict keys $needs]] {
-    set need_fast [expr {[dict exists $needs $fix fast] ? [dict get $needs $fix fast] : 0.0}]
-    set need_slow [expr {[dict exists $needs $fix slow] ? [dict get $needs $fix slow] : 0.0}]
-    set setup_slack [expr {[dict exists $setup_slacks $fix] ? [dict get $setup_slacks $fix] : 1e6}]
-    lassign [add_delay_cell $fix [dict get $needs $fix kind] $need_fast $need_slow $setup_slack $setup_margin] \
-      cell gain cost
-    puts $report [format "%s\t%.1f\t%.1f\t%.1f\t%s\t%.1f\t%.1f" $fix $need_fast $need_slow $setup_slack \
-      [expr {$cell == "" ? "-" : $cell}] $gain $cost]
-    if {$cell == ""} {
-      incr short
-    } else {
-      dict incr cells_used $cell
-      if {$gain < $need_fast} {
-        incr short
-      }
-    }
+  set pins [::flat_hold::add_cells round$round $flat_paths $netlist $spef $::env(REPORTS_DIR)/6_eco_hold_$round.tsv]
+  if {$pins == 0} {
+    global_route -end_incremental -allow_congestion
+    break
   }
-  close $report
-  puts "ECO: round $round, delay cells at [dict size $needs] pins: $cells_used; $short pins short of the margin\
-    (6_eco_hold_$round.tsv)"
 
   # Find the new and resized cells
   set changed_insts {}
@@ -456,6 +233,10 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
   # point (DRT-1231, top-r6 on a scan input beside new hold buffers). The nets
   # of that pin's cell are then routed afresh and the router runs again.
   set step_start [clock seconds]
+  # Detailed routing keeps to the top's signal layers, M2 to M7, as in the base
+  # flow (global_route_post.tcl). On top-r13 the ECO left M8 in the range, and
+  # spine_up_data[1095] was routed on M8 (the floorplan check failed on it).
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
   set attempt 0
   while {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc_$round.rpt \
                    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1} message]} {
@@ -526,8 +307,8 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
   set netlist $::env(OBJECTS_DIR)/6_eco_$round.v
   set spef $::env(ECO_SPEF)
   write_verilog $netlist
-  lassign [flat_hold round$round $netlist $spef] flat_paths flat_summary
-  report_flat "round $round" $flat_summary
+  lassign [::flat_hold::flat_hold round$round $netlist $spef] flat_paths flat_summary
+  ::flat_hold::report_flat "round $round" $flat_summary
   puts "ECO: round $round, $added cells, $touched nets routed again, $violations router violations,\
     [minutes_since $round_start] min"
 }
