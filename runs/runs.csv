@@ -26,3 +26,4 @@ top-eco-r10,b0f16b5,sorotin_cse,routed ECO,,,,,,,,stopped before detailed routin
 agent-r12,70ee414,cse_agent,signoff,+10.8,0,+5.08,0,0,10881,26809,make signoff in a clean clone; DEF and LEF byte for byte those of agent-rel; SIGNOFF PASS
 top-r12,70ee414,sorotin_cse,signoff feed,+17.7,0,-16.0,0,0,145066,,make signoff in a clean clone (3 h 42 min); slew met; no DRC marker; hold -1.3 func TT to -16.0 shift SS; flat setup -13.2 (core_up_valid behind global-route hold buffers)
 top-r12-eco,347080f,sorotin_cse,signoff eco,+15.8,0,-9.6,,0,145066,255697,hold ECO from flat timing on top-r12: 494 delay cells; 0 router violations; hold -0.07 func FF (axi_rlast) and -9.6 shift SS (status[3] synchronizer); flat setup -13.3
+top-r13,90a5393,sorotin_cse,signoff eco,+15.2,0,+4.2,,0,145066,255731,make signoff in the working build (partition current by its stamps; global route at 786f561 without hold repair); routed ECO from flat timing: 2786 delay cells in two rounds; setup and hold met at sign-off and flat; 1061 router violations left at the east end; spine_up_data[1095] on M8

@@ -9,49 +9,55 @@ order that its remap table gives. It is built in ASAP7 at 1.0 GHz from its own
 PLL, as eight copies of one hardened save agent (`cse_agent`, four 256x64
 staging SRAMs each) around a top-level spine (`sorotin_cse`).
 
-![Sorotin-CSE routed top (run top-r12, variant eco), signal metals M2 to M7: eight save agent partitions, the PLL at the west end of the spine](doc/images/sorotin_cse_route.png)
+![Sorotin-CSE routed top (run r13, variant eco), signal metals M2 to M7: eight save agent partitions, the PLL at the west end of the spine](doc/images/sorotin_cse_route.png)
 
 The design is **not signed off**. The partition is: its own configuration
-ends in SIGNOFF PASS. The top's best layout ends in SIGNOFF OPEN: all that fails
-is hold, by 0.07 to 9.6 ps on two endpoints, each a row of
-`signoff/pending`. The project's flat timing of both levels fails on 36
-setup endpoints at SS and the same shift hold endpoint. The figures below come from
-run `r12`: one `make signoff` at commit 70ee414 in a clean clone with an
-empty `build/` (3 hours 42 minutes, section Release 1.0), and the top's
-routed hold ECO, run on that build with the flow of commit 347080f (variant
-`eco`, about 63 minutes) and signed off at commit a2d27f5. RTL is frozen at
-commit 9b8bdb1; since then only constraints, flow scripts, the bench and the
-sign-off configuration have changed. The last commit adds the partition's V5
-cuts to its abstract, after run `r12`, so `make` at that commit builds the
-top again from its floorplan.
+ends in SIGNOFF PASS. At the top, the latest build (run `r13`) meets setup
+and hold at every corner and mode, at sign-off and in the project's flat
+timing of both levels, but its routed hold ECO left 1,061 router violations
+at the east end of the spine. Sign-off reads a sample of them (seven M3
+shorts and cut spacings beside the PLL) and one net on M8, and ends in
+SIGNOFF FAIL on routing; each open item is a row of `signoff/pending`.
+
+Run `r13` is one `make signoff` in the working build, with the global-route
+stage of commit 786f561 and the ECO of commit 90a5393
+(`runs/top_r13.rst`); the partition's stages were current by their content
+stamps and were not run again. It is not a build from an empty `build/`:
+the last such build is release run `r12` at commit 70ee414 (section Release
+1.0). Since `r13` the flow places the top's hold cells at global route from
+flat timing, flat timing counts the ports' delays from sign-off's reference
+register, and the ECO keeps to M2-M7 (commits 84c9576 and a585b6f); HEAD has
+not been built end to end with them. RTL is frozen at commit 9b8bdb1; since
+then only constraints, flow scripts, the bench and the sign-off
+configuration have changed.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Clock, partition | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV; hold at FF | setup +10.8 ps at SS; hold +5.1 ps at FF; SIGNOFF PASS | `agent-r12` (byte for byte `agent-rel`) |
-| Clock, top | as above | setup +15.8 / +128.5 / +177.0 ps at SS / TT / FF; hold +4.5 / +4.1 / -0.07 ps (`axi_rlast`) func, -9.6 / -5.3 / -7.3 ps shift (`u_seq/status[3]` synchronizer) | `top-r12` eco |
-| Flat timing, both levels | as above | setup -13.3 ps at SS func (36 endpoints behind `core1_up_valid` and `core5_up_valid`); hold +4.4 ps at FF func, -9.6 ps at SS and -7.3 ps at FF shift | `top-r12` eco, `scripts/flat_timing.py` |
-| Skew over all flops, from `u_pll/clk_out` | at most 100 ps | 87.0 ps at most over SS and FF | `top-r12` eco, `scripts/flat_skew.py` |
+| Clock, top | as above | setup +15.2 / +119.9 / +174.7 ps at SS / TT / FF; hold +13.5 / +9.7 / +4.2 ps, func and shift alike; TNS 0 | `r13` eco |
+| Flat timing, both levels | as above | setup +3.3 ps at SS func; hold +4.2 ps at FF, +13.5 ps at SS, both modes (ports counted from the reference register of the flat session, see `runs/top_r13.rst`) | `r13` eco, `scripts/flat_timing.py` |
+| Skew over all flops, from `u_pll/clk_out` | at most 100 ps | 84.8 ps at most over SS and FF | `r13` eco, `scripts/flat_skew.py` |
 | Save time, 32 KB a core, port always ready | at most 8,500 cycles | 8,402 cycles | bench `workload` |
 | All-core acknowledge to commit | at most 8 cycles | 5 cycles | bench, every run |
-| Cells | about 191,000 | 26,809 per routed partition (x 8), 255,697 standard cells in all | `agent-r12`, `top-r12` eco |
+| Cells | about 191,000 | 26,809 per routed partition (x 8), 255,731 standard cells in all | `agent-r12`, `r13` eco |
 | `WARP_ENTRIES` | 32 to 64, nearest 22,000 cells per agent | 64 (16,948 cells at synthesis) | `agent-w64-gp` |
 | Partition utilization | 52% at the start | 51.9% entering placement | `agent-w64-gp` |
 | Die | outline at RTL freeze, a goal | 496.8 x 292.0 um = 145,066 um2; partition 115.776 x 93.984 um | goals pass, `top-r12` |
 | Channels between partitions | at most 12 um | 10.08 um | `top-r12` |
 | Reserved M6 tracks free | at least 90% | 92.0% (450 of 489) in the routed partition | `agent-r12` |
-| SLVT share | at most 35% of cells | 15.21% of 255,697 cells (both levels) | `top-r12` eco |
-| Static IR drop | 1% partition, 2% top, 2% `VDD_PLL` | partition 0.51%; top 1.57%; PLL drop plus bounce 1.46% | `agent-r12`, `top-r12` eco |
-| Power | | 223.7 mW (partitions 25.5 mW each) | `top-r12` eco |
-| PLL keep-out clean | no cell, no foreign wire on M1 to M7 | clean | `scripts/check_top_floorplan.py`, `top-r12` eco |
-| DRC | no class of error beyond a stock block's | clean in the windows that the deck ran | `top-r12` eco |
-| Slew | Liberty's 320 ps | met at every pin and corner | `top-r12` feed and eco |
-| Router violations | none | 0 (base and ECO) | `top-r12` |
-| No unknown control output after reset | none | none in 400 core cycles | `scripts/xcheck.py`, `r12` |
-| Coverage | 90% lines and branches | 97.5% lines, 97.7% branches at the top; passes at both levels | `r12` |
-| Mutants | 26 of 30, 14 of 20 in control | top 26 and 18; partition 26 and 18 | `r12` |
-| Scan | every chain shifts | 36 chains, 58,283 flops, through the top's ports on the routed netlists | `scripts/scan_shift_sim.py`, `top-r12` eco (15.8 minutes) |
+| SLVT share | at most 35% of cells | 15.21% of 255,731 cells (both levels) | `r13` eco |
+| Static IR drop | 1% partition, 2% top, 2% `VDD_PLL` | partition 0.51%; top 1.57%; PLL drop plus bounce 1.46% | `agent-r12`, `r13` eco |
+| Power | | 223.8 mW (partitions 25.5 mW each) | `r13` eco |
+| PLL keep-out clean | no cell, no foreign wire on M1 to M7 | clean (the same check fails on one net on M8, see Status) | `scripts/check_top_floorplan.py`, `r13` eco |
+| DRC | no class of error beyond a stock block's | clean in the 300 of 1,500 windows that the deck ran | `r13` eco |
+| Slew | Liberty's 320 ps | met at every pin and corner | `r13` eco |
+| Router violations | none | **1,061** after the routed ECO (base: 0); `top-r12` eco had 0 | `r13` |
+| No unknown control output after reset | none | none in 400 core cycles | `scripts/xcheck.py`, `r13` |
+| Coverage | 90% lines and branches | 97.5% lines, 97.7% branches at the top; passes at both levels | `r13` |
+| Mutants | 26 of 30, 14 of 20 in control | top 26 and 18; partition 26 and 18 | `r13` |
+| Scan | every chain shifts | 36 chains, 58,283 flops, through the top's ports on the routed netlists | `scripts/scan_shift_sim.py`, `r13` eco (16.8 minutes) |
 
 ## Building
 
@@ -105,37 +111,58 @@ Closed: specification and interface, design review table, Murphi models, RTL
 of both levels (frozen), testbench and reference model, constraints by mode,
 PLL views and their page, the partition to GDS with its ECO, views and its
 own signed-off configuration (SIGNOFF PASS, rebuilt byte for byte from an
-empty folder three times), the top to GDS with no router violation and no
-DRC marker, setup at every corner, slew at every pin, the flat skew, the
-PLL keep-out, the static and PLL supply drop, the routed hold ECO of the top
-from flat timing (`runs/top_eco_hold.rst`), the partition budgets with their
-flat split, the integration notes, the hand-off views with resolved SDCs,
-the content stamps, and one `make signoff` from a clean checkout.
+empty folder three times), and at the top: setup and hold at every corner
+and mode at sign-off and in flat timing of both levels (`r13`), slew at
+every pin, the flat skew, the PLL keep-out, the static and PLL supply drop,
+the V5 marker (the abstract carries the partition's V5 cuts, routed first in
+`r13`), the partition budgets with their flat split, the integration notes,
+the hand-off views with resolved SDCs, the content stamps, and one `make
+signoff` from a clean checkout (`r12`).
 
 Open, each with its figure in `signoff/pending`:
 
-- hold of -0.07 ps at FF on `axi_rlast` into the read-last register, a
-  memory-port input that sign-off reads about 4 ps worse than flat timing,
-  which the ECO's list uses;
-- hold of -9.6 / -5.3 / -7.3 ps (SS / TT / FF) in shift on the first stage of
-  the `status[3]` synchronizer, between the two test-mode roots: the ECO's
-  cells at the neighbouring synchronizers moved its route after its flat list
-  had it above the margin, so a second ECO round (`ECO_ROUNDS=2`, about 50
-  minutes more) is the next step;
-- flat setup of -13.3 ps at SS on 36 endpoints: `core1_up_valid` and
-  `core5_up_valid` reach the west partitions' ingress enables through two
-  hold buffers that the flow's repair at global route added on the top's
-  side. That repair reads both corners in one session, with their clock
-  latencies mixed; the ECO now does hold from flat timing, so the next build
-  should leave hold out of the global-route repair (run record `top-r12`);
-- the partition abstract now carries every V5 cut as an obstruction
-  (run record of the V5 marker), which the top has not yet been routed with;
+- router violations: the routed hold ECO of `r13` placed 2,786 delay cells
+  after routing and left 1,061 router violations, most at the east end of
+  the spine (`runs/top_r13.rst`). Sign-off's routing check reads a sample
+  of tiles (seven markers beside the PLL) and its DRC deck 300 of 1,500
+  windows, so neither shows them all; the router's own count stands. The
+  flow now places the delay cells at global route from the same flat timing,
+  so that detailed routing lays them out with every other net
+  (`runs/top_hold_grt.rst`); a trial of that stage on `r13`'s tree placed
+  2,670 cells, and the top has not yet been built end to end with it;
+- one net on M8 (`spine_up_data[1095]`): the ECO left M8, which its global
+  route uses at no capacity, in the detailed router's range. The ECO now
+  restores M2-M7 first; not yet built.
+- flat hold at the partitions' up-link valid: with the ports counted from
+  sign-off's reference register (HEAD's flat timing), `r13`'s layout misses
+  hold by up to 4.8 ps at FF on the eight paths from `coreN_up_valid` into
+  the ingress write pointer. The setup path through the same partition pin
+  has 13.0 ps at SS, less than a delay cell costs, so the delay belongs
+  inside the partition, on the write pointer's own path; sign-off, which
+  reads the partition's Liberty view, passes them.
+
+Weaknesses, listed:
+
 - capture cycles in test mode are not timed;
 - the constraints' exceptions from `u_pll/lock` name a pin that OpenSTA does
-  not take as a start point (warning STA-1554, the PLL's Liberty has no arc
-  from `lock`), so they may constrain nothing; not yet settled;
-- sign-off reads memory-port inputs about 4 ps worse in hold than flat
-  timing does; the cause is not traced.
+  not take as a start point (warning STA-1554: the PLL's Liberty has no arc
+  from `lock`). Sign-off's constrained check counts the lock synchronizer as
+  bounded by them, and fails without them (tried on `top-r12` eco), so they
+  stay; the bound itself is not a timed check;
+- the ports' reference register: the constraints count port delays from the
+  register nearest the mean clock arrival, which sign-off takes among the
+  top's own registers. Flat timing took it among both levels' registers
+  until commit 84c9576, so its port paths read 8.1 ps better in hold than
+  sign-off's (`r13`'s flat figures in the table are from that version; the
+  ECO of `r13` gave port paths 10 ps more margin for it). Flat timing now
+  leaves the partitions' registers out of that choice; at FF it can still
+  take a different register of the top than sign-off when several lie
+  equally near the mean;
+- the partition's Liberty view read the ingress paths behind
+  `coreN_up_valid` about 20 ps better in setup than flat timing of both
+  levels on `top-r12` eco, 8 ps of it from the ports' reference register
+  above; the top's own repairs, which read the view, are blind to the rest.
+  Hold at the top now comes from flat timing only.
 
 ## Release 1.0
 
