@@ -13,8 +13,10 @@ staging SRAMs each) around a top-level spine (`sorotin_cse`).
 
 The design is **not signed off**. The partition is: its own configuration
 ends in SIGNOFF PASS. At the top, the latest build (run `r13`) meets setup
-and hold at every corner and mode, at sign-off and in the project's flat
-timing of both levels, but its routed hold ECO left 1,061 router violations
+and hold at every corner and mode at sign-off, and in the project's flat
+timing of both levels as it then stood; HEAD's flat timing, which counts
+the ports' delays as sign-off does, finds eight up-link valid paths short
+of hold by up to 4.8 ps. Its routed hold ECO left 1,061 router violations
 at the east end of the spine. Sign-off reads a sample of them (seven M3
 shorts and cut spacings beside the PLL) and one net on M8, and ends in
 SIGNOFF FAIL on routing; each open item is a row of `signoff/pending`.
