@@ -56,10 +56,16 @@ The global-route stage was run alone in a scratch folder from ``r13``'s
   took 26 minutes (0.6 s a pin, against 0.06 s in the routed ECO), since
   each trial cell's new nets are estimated on global routes.
 
-Detailed routing of that layout: see the last section.
+Detailed routing of that layout (the same scratch folder, 6 threads) ended
+with no violation after 56 minutes: 12,547, 1,872, 1,430, 45, 1 and 0
+violations after iterations 0 to 5, where ``r13``'s base went 12,621,
+1,760, 1,308, 44, 4 and 0 in about 50 minutes. The 2,670 cells placed
+before detailed routing routed clean, where 2,702 placed after it left 1,054.
 
 Not yet done
 ------------
 
-No run has built the top end to end with this stage, so its effect on
-detailed routing, on the routed ECO and on sign-off is not known yet.
+No run has built the top end to end with this stage: the extracted timing
+after routing, the routed ECO's residue and sign-off of such a layout are
+not known yet. The trial ran outside ``make``, so its figures are not a
+build's.

@@ -131,7 +131,8 @@ Open, each with its figure in `signoff/pending`:
   flow now places the delay cells at global route from the same flat timing,
   so that detailed routing lays them out with every other net
   (`runs/top_hold_grt.rst`); a trial of that stage on `r13`'s tree placed
-  2,670 cells, and the top has not yet been built end to end with it;
+  2,670 cells, and its detailed route ended with no violation, but the top
+  has not yet been built end to end with it;
 - one net on M8 (`spine_up_data[1095]`): the ECO left M8, which its global
   route uses at no capacity, in the detailed router's range. The ECO now
   restores M2-M7 first; not yet built.
