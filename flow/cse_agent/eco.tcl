@@ -8,6 +8,28 @@ set hold_margin 5.0
 set delay_cell HB1xp67_ASAP7_75t_L
 set max_rounds 3
 
+# Hold of the up-link valid in the top's context
+# core_up_valid enables every ingress entry, so a delay cell at the partition's
+# pin, where the top puts its hold cells, costs each of those setup paths. In
+# flat timing of run r13 the setup
+# through core_up_valid at SS had 19 to 29 ps, less than a delay cell costs
+# there, and the short path from it into u_ingress/write_pointer missed hold by
+# up to 4.8 ps at FF behind 22.9 ps of the top's cells. The cause is the port
+# budgets' reference: the top counts them from its own registers' mean clock
+# arrival (350.1 ps at FF), and the write pointer is clocked 76.2 ps after it,
+# where the partition alone counts from its own reference, 31.8 ps before that
+# register. The partition therefore puts the delay of these ports' short paths
+# in front of their endpoints, against the hold margin plus that 44.4 ps lead
+# (handshake_lead, rounded up). core_dn_ready, with one of the top's delay
+# cells at its pin, had 13.0 ps; without that cell it has room for one, so the
+# top keeps its hold (a first trial chained its 29 short paths here too, and
+# cost setup into the egress's down-link registers at the top).
+set handshake_ports {core_up_valid}
+set handshake_lead 45.0
+# A chain stops before it leaves the endpoint less setup slack at SS than this
+set handshake_setup_floor 150.0
+set handshake_max_cells 6
+
 # Load the routed partition with both corners
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
@@ -73,6 +95,21 @@ for {set round 1} {1} {incr round} {
     }
   }
   puts "ECO: round $round, [llength $endpoints] hold endpoints under $hold_margin ps at the fast corner"
+
+  # Collect the handshake inputs' endpoints under their own target
+  set target [expr {$hold_margin + $handshake_lead}]
+  set handshake {}
+  foreach path [find_timing_paths -from [get_ports $handshake_ports] -path_delay min -scenes fast \
+                  -group_path_count 100000 -endpoint_path_count 1 -slack_max $target] {
+    set name [get_full_name [$path pin]]
+    if {[$path slack] < $target * 1e-12 && [lsearch -exact $handshake $name] < 0} {
+      lappend handshake $name
+      if {[lsearch -exact $endpoints $name] < 0} {
+        lappend endpoints $name
+      }
+    }
+  }
+  puts "ECO: round $round, [llength $handshake] endpoints of [join $handshake_ports {, }] under $target ps at the fast corner"
   if {[llength $endpoints] == 0} {
     break
   }
@@ -103,17 +140,35 @@ for {set round 1} {1} {incr round} {
     }
   }
 
-  # Put a delay cell in front of each endpoint
+  # Put a delay cell in front of each endpoint, and in front of a handshake
+  # input's endpoint a chain of them while its hold stays under the target and
+  # its setup above the floor (the new cells' wires are not yet extracted)
   set touched {}
   set added {}
+  set chained {}
   foreach name $endpoints {
     set iterm [sta::sta_to_db_pin [get_pins $name]]
     lappend touched [$iterm getNet]
-    insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $name] \
-      -buffer_name eco_hold -net_name eco_hold_net
-    set net [$iterm getNet]
-    lappend touched $net
-    lappend added [[$net getFirstOutput] getInst]
+    set chain 0
+    while {1} {
+      insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $name] \
+        -buffer_name eco_hold -net_name eco_hold_net
+      set net [$iterm getNet]
+      lappend touched $net
+      lappend added [[$net getFirstOutput] getInst]
+      if {[lsearch -exact $handshake $name] >= 0} {
+        lappend chained [[$net getFirstOutput] getInst]
+      }
+      incr chain
+      if {[lsearch -exact $handshake $name] < 0 || $chain >= $handshake_max_cells} break
+      set hold [pin_slack [get_pins $name] min fast]
+      set setup [pin_slack [get_pins $name] max slow]
+      if {$hold eq "none" || $hold >= $target || $setup eq "none" || $setup < $handshake_setup_floor} break
+    }
+    if {$chain > 1} {
+      puts "ECO: round $round, $name takes $chain cells, hold at fast [pin_slack [get_pins $name] min fast] ps,\
+        setup at slow [pin_slack [get_pins $name] max slow] ps before routing"
+    }
   }
   lappend all_added {*}$added
 
@@ -129,6 +184,70 @@ for {set round 1} {1} {incr round} {
       [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
   }
 
+  # Clear the wires of the chains' neighbours
+  # A first trial of the handshake chains stopped the detailed router with
+  # DRT-1231 (no access point) on the scan enable of an ingress entry that
+  # abuts new cells, a net that the round had not touched; caught and routed
+  # again, the router then hung. Every signal net of a cell within
+  # neighbour_reach of a chain's cell in its row is therefore routed afresh
+  # too, except at clock pins. The single delay cells of other endpoints never
+  # met DRT-1231, and clearing their neighbours as well cost 0.07 ps of
+  # setup on rst_n to core_dn_valid in the egress, so theirs keep their routes.
+  set neighbour_reach [ord::microns_to_dbu 0.5]
+  set neighbour_setup_floor 50.0
+  set neighbour_hold_floor 15.0
+  set rows {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+  }
+  set neighbours {}
+  foreach inst $chained {
+    set box [$inst getBBox]
+    if {![dict exists $rows [$box yMin]]} continue
+    foreach entry [dict get $rows [$box yMin]] {
+      lassign $entry xmin xmax other
+      if {$other == $inst || [lsearch -exact $added $other] >= 0} continue
+      if {$xmax < [$box xMin] - $neighbour_reach || $xmin > [$box xMax] + $neighbour_reach} continue
+      if {[lsearch -exact $neighbours $other] < 0} { lappend neighbours $other }
+    }
+  }
+  # Nets with little slack keep their routes too: with every neighbour's net
+  # cleared, the first trial's sign-off lost 0.6 ps of setup on rst_n to
+  # core_dn_valid and 0.2 ps of hold on a scan path into the egress. Read at
+  # the neighbour's own pin, the second kept too few: the rst_n path's
+  # buffer net gained 0.04 fF and the path 0.07 ps.
+  set cleared 0
+  set kept 0
+  foreach other $neighbours {
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net == "NULL" || [$net isSpecial] || [$net getSigType] != "SIGNAL"} continue
+      # Clock nets keep their routes
+      if {[[$iterm getMTerm] getSigType] == "CLOCK"} continue
+      # The net's slack is read at its driver, the worst over all its loads
+      set driver [$net getFirstOutput]
+      if {$driver != "NULL"} {
+        set pin [get_pins -quiet [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+      } else {
+        set pin [get_ports -quiet [$net getName]]
+      }
+      if {[llength $pin] == 1} {
+        # The properties are in the constraints' unit, ps
+        set setup [get_property $pin slack_max]
+        set hold [get_property $pin slack_min]
+        if {$setup < $neighbour_setup_floor || $hold < $neighbour_hold_floor} {
+          incr kept
+          continue
+        }
+      }
+      lappend touched $net
+      incr cleared
+    }
+  }
+  puts "ECO: round $round, [llength $neighbours] neighbours of the chains' cells, their $cleared signal pins' nets\
+    routed afresh, $kept kept for their slack"
+
   # Route the touched nets again
   # Their old wires still reach the load pins that the delay cells took over, so
   # they are destroyed and routed afresh from new guides.
@@ -143,6 +262,7 @@ for {set round 1} {1} {incr round} {
   global_route -end_incremental
   detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc_$round.rpt \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+
 
   # Fill the rows and connect the supplies
   filler_placement $::env(FILL_CELLS)

@@ -1,0 +1,98 @@
+Hold of the up-link valid inside the partition
+==============================================
+
+Trial ``agent-upvalid`` of the partition's hold ECO (``flow/cse_agent/eco.tcl``)
+on the routed base of the partition, 6 threads, in a build folder of its own;
+then ``signoff run signoff/cse_agent_eco.toml`` on it, and
+``scripts/flat_timing.py --modes func`` of run ``r13``'s routed top with this
+partition in every copy. The top was not built again on it.
+
+The miss
+--------
+
+Flat timing with the ports counted from sign-off's reference register
+(commit 84c9576) missed hold on ``r13``'s layout at FF func by up to 4.8 ps
+on eight endpoints, one in each partition copy::
+
+   core3_up_valid -> u_agent3/u_ingress/write_pointer$_SDFFE_PP0P_/D   -4.8 ps
+
+The path, at FF (flat timing's hold report): the ports count
+from ``u_axi/read_data[125]``, clocked at 350.1 ps; the data passes two of
+the top's hold cells (22.9 ps), the top's input buffer, the partition's hold
+cell at its pin (15.6 ps), its input buffer and three gates, and reaches the
+write pointer at 434.6 ps; the write pointer is clocked at 426.3 ps, 76.2 ps
+after the reference. In the partition alone, the ports count from the
+partition's own reference register (``u_snapshot/g_line[8].data[123]``,
+124.4 ps) and the write pointer is clocked 31.8 ps after it: hold there was
++9.0 ps. The top's context is thus 44.4 ps harder than the partition's
+constraints say, on every path from a core-link input.
+
+The top mends such paths with a delay cell at the partition's pin, which is
+what its global-route stage does on every up-link data bit. It could not on
+``core_up_valid``: that pin also enables both ingress entries, and the flat
+setup through it at SS was 19.2 to 28.9 ps (``FLAT_SETUP_PINS`` on ``r13``),
+less than a delay cell costs at SS (about 25 ps). The global-route stage's
+trial on ``r13``'s tree listed the eight pins as short of the margin for
+that reason (``runs/top_hold_grt.rst``).
+
+The change
+----------
+
+The partition's ECO gives the short paths from ``core_up_valid`` their delay
+in front of their own endpoints, where the entries' enables don't pass:
+every endpoint from that port under the hold margin plus 45 ps (the 44.4 ps
+above, rounded up) at FF gets a chain of ``HB1xp67`` cells, one at a time
+while the endpoint's hold estimate stays under the target and its setup at
+SS above 150 ps. Later rounds add to it on extracted parasitics, as for any
+other endpoint.
+
+Detailed routing of the first trial stopped with DRT-1231 (no access point)
+on ``u_ingress/entry_data[0][88]``'s scan enable, a net the round had not
+touched, beside the new cells. The ECO therefore routes afresh every signal
+net of a cell within 0.5 um of a chain's cell in its row, except at clock
+pins and on nets with under 50 ps of setup at SS or 15 ps of hold at FF at
+their driver, whose routes stay. No DRT-1231 came back.
+
+Attempts
+--------
+
+Each attempt ran the whole ECO (three or four rounds, 40 to 50 minutes at
+6 threads) on the same routed base, whose sign-off reads setup +10.77 ps at
+SS and, after the stock ECO, hold +5.08 ps at FF. The partition's sign-off
+configuration keeps both as goals: hold at least 5 ps, setup at least the
+base's 10.77 ps.
+
+1. ``core_up_valid`` and ``core_dn_ready`` chained (51 endpoints, 176 cells),
+   the router's DRT-1231 caught and retried as in the top's ECO: the router
+   hung after the retry and was stopped.
+2. The same with every signal net of a cell within 0.5 um of a new cell in
+   its row routed afresh (clock pins kept): routed clean. Flat timing of
+   ``r13``'s top with this partition passed in func (hold +4.2 ps at FF;
+   setup +9.4 ps at SS, into ``u_agent3``'s down-link registers behind
+   ``core3_dn_ready``, where ``r13``'s top keeps a delay cell at the pin).
+   Sign-off: 29 checks passed, goals failed (setup +10.18 ps on ``rst_n``
+   to ``core_dn_valid``, hold +4.87 ps on a snapshot scan path).
+   ``core_dn_ready`` has room at the top for one delay cell once the
+   partition's own paths from it stand, so it was left to the top.
+3. ``core_up_valid`` alone (9 endpoints); nets kept whose neighbour pin had
+   under 50 ps of setup or 15 ps of hold. A unit slip (the slack compared
+   in seconds) kept none; stopped, mended, run again: 58 cells in the first
+   round, sign-off 29 passed, goals failed (setup +10.70 ps, hold
+   +4.986 ps). Flat timing of ``r13``'s top with it passed in both modes:
+   setup +13.2 ps at SS, hold +4.2 ps at FF; the setup through
+   ``u_agentN/core_up_valid`` at SS 19.97 to 29.69 ps.
+4. Slack read at each net's driver (its worst over all loads) and a hold
+   margin of 5.5 ps: after two rounds setup +10.69 ps in the ECO's own
+   timing, so it was stopped before sign-off.
+5. Margin 5 ps again, and only the chains' neighbours routed afresh (the
+   single delay cells of the stock ECO never met DRT-1231): ATTEMPT5
+
+The setup loss is on ``rst_n`` to ``core_dn_valid``, a path from a port to
+a port: the buffer net ``place3674`` of the reset tree, which the ECO keeps,
+gained 0.04 fF (13.23 to 13.27 fF) from wires that the detailed router moved
+beside it, and the path 0.06 to 0.08 ps.
+
+Results
+-------
+
+RESULTS_PLACEHOLDER
