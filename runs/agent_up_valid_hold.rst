@@ -85,7 +85,10 @@ base's 10.77 ps.
    margin of 5.5 ps: after two rounds setup +10.69 ps in the ECO's own
    timing, so it was stopped before sign-off.
 5. Margin 5 ps again, and only the chains' neighbours routed afresh (the
-   single delay cells of the stock ECO never met DRT-1231): ATTEMPT5
+   single delay cells of the stock ECO never met DRT-1231): 58 cells in
+   round 1 (hold +4.18 ps, setup +10.71 ps in the ECO's own timing), 8 in
+   round 2 and one in round 3, 67 in all against the stock ECO's 34. This
+   is the committed version (commit bc407c0).
 
 The setup loss is on ``rst_n`` to ``core_dn_valid``, a path from a port to
 a port: the buffer net ``place3674`` of the reset tree, which the ECO keeps,
@@ -95,4 +98,43 @@ beside it, and the path 0.06 to 0.08 ps.
 Results
 -------
 
-RESULTS_PLACEHOLDER
+Sign-off of attempt 5 (``signoff run signoff/cse_agent_eco.toml``): 29
+checks passed; ``goals`` failed on both goals, setup +10.707 ps against
++10.77 ps and hold +4.991 ps against 5 ps. Both stand as rows of
+``signoff/pending``; no other check changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Stock ECO (``r14``)
+     - Attempt 5
+   * - Cells added by the ECO
+     - 34
+     - 67
+   * - ``write_pointer`` hold at FF, partition alone
+     - +9.0 ps
+     - +50.4 ps (the ECO's reading)
+   * - ``write_pointer`` setup at SS, partition alone
+     - +224.7 ps
+     - +134.5 ps (the ECO's reading)
+   * - Sign-off setup at SS
+     - +10.77 ps
+     - +10.71 ps
+   * - Sign-off hold at FF
+     - +5.08 ps
+     - +4.99 ps
+   * - Flat hold at FF func, ``r14``'s routed top
+     - -6.4 ps (6 endpoints)
+     - +5.0 ps
+   * - Flat setup at SS func, ``r14``'s routed top
+     - +7.1 ps
+     - +8.0 ps
+
+The flat figures with attempt 5 come from ``scripts/flat_timing.py`` on
+``r14``'s routed top (its ECO variant's netlist and parasitics) with this
+partition's netlist and parasitics in every copy; that top was built on the
+stock partition's views, so the run mixes the two. The top has not been
+rebuilt on this partition's views. Next: keep the reset tree's setup in the
+ECO (for example a setup repair of its worst path after the last round) so
+that both goals hold.

@@ -9,57 +9,61 @@ order that its remap table gives. It is built in ASAP7 at 1.0 GHz from its own
 PLL, as eight copies of one hardened save agent (`cse_agent`, four 256x64
 staging SRAMs each) around a top-level spine (`sorotin_cse`).
 
-![Sorotin-CSE routed top (run r13, variant eco), signal metals M2 to M7: eight save agent partitions, the PLL at the west end of the spine](doc/images/sorotin_cse_route.png)
+![Sorotin-CSE routed top (run r14, variant eco), signal metals M2 to M7: eight save agent partitions, the PLL at the west end of the spine](doc/images/sorotin_cse_route.png)
 
-The design is **not signed off**. The partition is: its own configuration
-ends in SIGNOFF PASS. At the top, the latest build (run `r13`) meets setup
-and hold at every corner and mode at sign-off, and in the project's flat
-timing of both levels as it then stood; HEAD's flat timing, which counts
-the ports' delays as sign-off does, finds eight up-link valid paths short
-of hold by up to 4.8 ps. Its routed hold ECO left 1,061 router violations
-at the east end of the spine. Sign-off reads a sample of them (seven M3
-shorts and cut spacings beside the PLL) and one net on M8, and ends in
-SIGNOFF FAIL on routing; each open item is a row of `signoff/pending`.
+The design is **not signed off**. Release run `r14` is one `make signoff`
+of commit 4b62748 in a clean clone with an empty `build/` (8 threads a flow
+call, `runs/top_r14.rst`); every figure below marked `r14` comes from it.
+The partition ends in SIGNOFF PASS (30 checks) with its floorplan, SLVT,
+skew and scan checks. The top was built to GDS with its routed ECO and no
+router violation, and its floorplan, SLVT, scan (36 chains, 32.4 minutes)
+and four-state checks pass. The top's `signoff run` had not ended when this
+record was written: of the checks it had finished, every one passed
+(slack 36 of 36 items, electrical, clocks, IR, LVS, power, crossings and
+the rest) except routing, which failed only on three pending rows under
+which nothing fails any more (removed since); DRC and the project's flat
+timing, flat skew and PLL drop on `r14` were still to come. The ECO's own
+flat timing of `r14` read hold -6.4 ps at FF func on six up-link valid
+paths, the open item below.
 
-Run `r13` is one `make signoff` in the working build, with the global-route
-stage of commit 786f561 and the ECO of commit 90a5393
-(`runs/top_r13.rst`); the partition's stages were current by their content
-stamps and were not run again. It is not a build from an empty `build/`:
-the last such build is release run `r12` at commit 70ee414 (section Release
-1.0). Since `r13` the flow places the top's hold cells at global route from
-flat timing, flat timing counts the ports' delays from sign-off's reference
-register, and the ECO keeps to M2-M7 (commits 84c9576 and a585b6f); HEAD has
-not been built end to end with them. RTL is frozen at commit 9b8bdb1; since
-then only constraints, flow scripts, the bench and the sign-off
-configuration have changed.
+Since `r14`, commit bc407c0 gives the partition's short paths from
+`core_up_valid` their hold delay inside the partition, in front of their
+endpoints (`runs/agent_up_valid_hold.rst`). That partition, built by the
+ECO stage alone on the same routed base, passes flat timing with `r14`'s
+routed top in every mode (setup +8.0 ps at SS, hold +5.0 ps at FF); its
+own sign-off misses the ECO's two goals, the routed base's setup (+10.77 ps)
+by 0.06 ps and 5 ps of hold by 0.009 ps, and reads SIGNOFF OPEN on those
+two pending rows. HEAD has not been built end to end with it. RTL is frozen at
+commit 9b8bdb1; since then only constraints, flow scripts, the bench and
+the sign-off configuration have changed.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, partition | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV; hold at FF | setup +10.8 ps at SS; hold +5.1 ps at FF; SIGNOFF PASS | `agent-r12` (byte for byte `agent-rel`) |
+| Clock, partition | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV; hold at FF | setup +10.8 ps at SS; hold +5.1 ps at FF; SIGNOFF PASS | `r14` (as `agent-r12`) |
 | Clock, top | as above | setup +15.2 / +119.9 / +174.7 ps at SS / TT / FF; hold +13.5 / +9.7 / +4.2 ps, func and shift alike; TNS 0 | `r13` eco |
 | Flat timing, both levels | as above | setup +3.3 ps at SS func; hold +4.2 ps at FF, +13.5 ps at SS, both modes (ports counted from the reference register of the flat session, see `runs/top_r13.rst`) | `r13` eco, `scripts/flat_timing.py` |
 | Skew over all flops, from `u_pll/clk_out` | at most 100 ps | 84.8 ps at most over SS and FF | `r13` eco, `scripts/flat_skew.py` |
 | Save time, 32 KB a core, port always ready | at most 8,500 cycles | 8,402 cycles | bench `workload` |
 | All-core acknowledge to commit | at most 8 cycles | 5 cycles | bench, every run |
-| Cells | about 191,000 | 26,809 per routed partition (x 8), 255,731 standard cells in all | `agent-r12`, `r13` eco |
+| Cells | about 191,000 | 26,809 per routed partition (x 8), 257,408 standard cells in all | `r14` eco |
 | `WARP_ENTRIES` | 32 to 64, nearest 22,000 cells per agent | 64 (16,948 cells at synthesis) | `agent-w64-gp` |
 | Partition utilization | 52% at the start | 51.9% entering placement | `agent-w64-gp` |
 | Die | outline at RTL freeze, a goal | 496.8 x 292.0 um = 145,066 um2; partition 115.776 x 93.984 um | goals pass, `top-r12` |
 | Channels between partitions | at most 12 um | 10.08 um | `top-r12` |
 | Reserved M6 tracks free | at least 90% | 92.0% (450 of 489) in the routed partition | `agent-r12` |
-| SLVT share | at most 35% of cells | 15.21% of 255,731 cells (both levels) | `r13` eco |
+| SLVT share | at most 35% of cells | 15.11% of 257,408 cells (both levels) | `r14` eco |
 | Static IR drop | 1% partition, 2% top, 2% `VDD_PLL` | partition 0.51%; top 1.57%; PLL drop plus bounce 1.46% | `agent-r12`, `r13` eco |
 | Power | | 223.8 mW (partitions 25.5 mW each) | `r13` eco |
-| PLL keep-out clean | no cell, no foreign wire on M1 to M7 | clean (the same check fails on one net on M8, see Status) | `scripts/check_top_floorplan.py`, `r13` eco |
+| PLL keep-out clean | no cell, no foreign wire on M1 to M7 | clean; signals on M2 to M7 only | `scripts/check_top_floorplan.py`, `r14` eco |
 | DRC | no class of error beyond a stock block's | clean in the 300 of 1,500 windows that the deck ran | `r13` eco |
 | Slew | Liberty's 320 ps | met at every pin and corner | `r13` eco |
-| Router violations | none | **1,061** after the routed ECO (base: 0); `top-r12` eco had 0 | `r13` |
-| No unknown control output after reset | none | none in 400 core cycles | `scripts/xcheck.py`, `r13` |
+| Router violations | none | 0 on the base and after each of the ECO's two rounds | `r14` |
+| No unknown control output after reset | none | none in 400 core cycles | `scripts/xcheck.py`, `r14` |
 | Coverage | 90% lines and branches | 97.5% lines, 97.7% branches at the top; passes at both levels | `r13` |
 | Mutants | 26 of 30, 14 of 20 in control | top 26 and 18; partition 26 and 18 | `r13` |
-| Scan | every chain shifts | 36 chains, 58,283 flops, through the top's ports on the routed netlists | `scripts/scan_shift_sim.py`, `r13` eco (16.8 minutes) |
+| Scan | every chain shifts | 36 chains, 58,283 flops, through the top's ports on the routed netlists | `scripts/scan_shift_sim.py`, `r14` eco (32.4 minutes) |
 
 ## Building
 
@@ -112,37 +116,34 @@ are one extraction under three names.
 Closed: specification and interface, design review table, Murphi models, RTL
 of both levels (frozen), testbench and reference model, constraints by mode,
 PLL views and their page, the partition to GDS with its ECO, views and its
-own signed-off configuration (SIGNOFF PASS, rebuilt byte for byte from an
-empty folder three times), and at the top: setup and hold at every corner
-and mode at sign-off and in flat timing of both levels (`r13`), slew at
-every pin, the flat skew, the PLL keep-out, the static and PLL supply drop,
-the V5 marker (the abstract carries the partition's V5 cuts, routed first in
-`r13`), the partition budgets with their flat split, the integration notes,
-the hand-off views with resolved SDCs, the content stamps, and one `make
-signoff` from a clean checkout (`r12`).
+own signed-off configuration (SIGNOFF PASS in `r14`, from an empty folder),
+and at the top in `r14`: both levels rebuilt by one `make` from one commit,
+the top's hold cells placed at global route and by a routed ECO that routes
+clean (0 router violations in both rounds), the top's floorplan and keep-out
+check (signals on M2 to M7 only), slew at every pin, the SLVT share, the
+scan shift, the four-state check, the partition budgets with their flat
+split, the integration notes, the hand-off views with resolved SDCs, and the
+content stamps.
 
 Open, each with its figure in `signoff/pending`:
 
-- router violations: the routed hold ECO of `r13` placed 2,786 delay cells
-  after routing and left 1,061 router violations, most at the east end of
-  the spine (`runs/top_r13.rst`). Sign-off's routing check reads a sample
-  of tiles (seven markers beside the PLL) and its DRC deck 300 of 1,500
-  windows, so neither shows them all; the router's own count stands. The
-  flow now places the delay cells at global route from the same flat timing,
-  so that detailed routing lays them out with every other net
-  (`runs/top_hold_grt.rst`); a trial of that stage on `r13`'s tree placed
-  2,670 cells, and its detailed route ended with no violation, but the top
-  has not yet been built end to end with it;
-- one net on M8 (`spine_up_data[1095]`): the ECO left M8, which its global
-  route uses at no capacity, in the detailed router's range. The ECO now
-  restores M2-M7 first; not yet built.
-- flat hold at the partitions' up-link valid: with the ports counted from
-  sign-off's reference register (HEAD's flat timing), `r13`'s layout misses
-  hold by up to 4.8 ps at FF on the eight paths from `coreN_up_valid` into
-  the ingress write pointer. The setup path through the same partition pin
-  has 13.0 ps at SS, less than a delay cell costs, so the delay belongs
-  inside the partition, on the write pointer's own path; sign-off, which
-  reads the partition's Liberty view, passes them.
+- flat hold at the partitions' up-link valid: `r14` misses hold at FF func
+  by up to 6.4 ps on six of the eight paths from `coreN_up_valid` into the
+  ingress write pointer. The top can't add delay at that partition pin,
+  since the setup through it enables both ingress entries; HEAD adds the
+  delay inside the partition (commit bc407c0, `runs/agent_up_valid_hold.rst`),
+  not yet built end to end;
+- the partition's ECO goals with that change: setup +10.71 ps against the
+  routed base's +10.77 ps, hold +4.991 ps against 5 ps (rows
+  `cse_agent_eco:goals:*`);
+- the H-tree's routed arrivals: on `r14` the east partitions' registers came
+  out about 20 ps later against the top's registers than the global route's
+  estimate, so 1,310 endpoints that met a 10 ps margin at global route
+  missed hold after routing and took 1,223 more delay cells in the routed
+  ECO (`runs/top_r14.rst`). The tree has to be routed as it is drawn, ahead
+  of the signal nets, before the hold judged at global route holds.
+- the end of `r14`'s top sign-off (DRC) and of its flat timing, flat skew
+  and PLL drop checks, which had not run when this record was written.
 
 Weaknesses, listed:
 
