@@ -27,4 +27,4 @@ agent-r12,70ee414,cse_agent,signoff,+10.8,0,+5.08,0,0,10881,26809,make signoff i
 top-r12,70ee414,sorotin_cse,signoff feed,+17.7,0,-16.0,0,0,145066,,make signoff in a clean clone (3 h 42 min); slew met; no DRC marker; hold -1.3 func TT to -16.0 shift SS; flat setup -13.2 (core_up_valid behind global-route hold buffers)
 top-r12-eco,347080f,sorotin_cse,signoff eco,+15.8,0,-9.6,,0,145066,255697,hold ECO from flat timing on top-r12: 494 delay cells; 0 router violations; hold -0.07 func FF (axi_rlast) and -9.6 shift SS (status[3] synchronizer); flat setup -13.3
 top-r13,90a5393,sorotin_cse,signoff eco,+15.2,0,+4.2,,0,145066,255731,make signoff in the working build (partition current by its stamps; global route at 786f561 without hold repair); routed ECO from flat timing: 2786 delay cells in two rounds; setup and hold met at sign-off and flat; 1061 router violations left at the east end; spine_up_data[1095] on M8
-top-r14,4b62748,sorotin_cse,route eco,,,-6.4,0,,145066,,make signoff from an empty build/ in a clean clone (8 threads); 2809 delay cells at global route and 1223 by the routed ECO in two rounds with 0 router violations; flat hold -6.4 func FF on six coreN_up_valid paths (ECO reading); east partitions clocked ~20 ps later against the top than at global route; sign-off not ended when recorded
+top-r14,4b62748,sorotin_cse,signoff eco,+26.1,0,+6.0,0,0,145066,257408,make signoff from an empty build/ in a clean clone (8 threads); 2809 delay cells at global route and 1223 by the routed ECO in two rounds with 0 router violations; flat hold -6.4 func FF on six coreN_up_valid paths (ECO reading); east partitions clocked ~20 ps later against the top than at global route; sign-off FAIL only on three stale pending rows and the recorded cell area; setup +26.1 SS, hold +6.0 FF

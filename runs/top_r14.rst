@@ -8,8 +8,8 @@ in which the top's hold delay cells are placed at global route from flat
 timing (``runs/top_hold_grt.rst``) and in which flat timing counts the ports'
 delays from sign-off's reference register.
 
-Verdicts read while the run went on (the top's ``signoff run`` and the flat
-checks after it had not ended when this record was written)::
+Verdicts read while the run went on (the flat checks after the top's
+``signoff run`` had not ended when this record was written)::
 
    synth-sorotin_cse      PASS     45 s
    build-cse_agent        PASS   4528 s
@@ -26,12 +26,22 @@ checks after it had not ended when this record was written)::
    scan-sorotin_cse       PASS   1944 s  SCAN SHIFT PASS: 36 chains, 58283 flops, 32.4 min
    four-state             PASS      0 s  XCHECK PASS
 
-The top's sign-off had then passed every check it had finished (among them
-slack, 36 of 36 items; electrical; clocks; IR; LVS; power; crossings) but
-routing, which failed only on the three pending rows of ``r13`` (M3 shorts
-and V3 cut spacing beside the PLL, a net on M8) under which nothing fails
-any more; those rows are removed. The M8 net is gone because the ECO now
-keeps detailed routing to M2-M7 (floorplan check PASS).
+The top's ``signoff run signoff/sorotin_cse.toml -D variant=eco`` then
+ended in SIGNOFF FAIL, 28 checks passed, failed: routing and record.
+Routing failed only on the three pending rows of ``r13`` (M3 shorts and V3
+cut spacing beside the PLL, a net on M8) under which nothing fails any more;
+those rows are removed. The M8 net is gone because the ECO keeps detailed
+routing to M2-M7 (floorplan check PASS). Record failed on the top's cell
+area, 6,112.2 um2 against the recorded 5,983.3 (limit 120): ``r14`` carries
+4,032 of the top's delay cells against ``r13``'s 2,786; ``runs/signoff.csv``
+now holds ``r14``'s figures. Sign-off's slack, worst per corner (ps)::
+
+   func   setup  +26.1 SS  +128.3 TT  +177.3 FF   hold +11.4 SS  +10.1 TT  +6.0 FF
+   shift  setup +975.5 SS  +982.6 TT  +985.3 FF   hold +10.5 SS  +10.1 TT  +6.0 FF
+
+DRC 0 violations in the windows the deck ran, IR drop 1.57%, power
+223.7 mW, router violations 0. The flat timing, flat skew and PLL drop
+steps that follow it had not ended when this record was written.
 
 Partition
 ---------

@@ -17,14 +17,17 @@ call, `runs/top_r14.rst`); every figure below marked `r14` comes from it.
 The partition ends in SIGNOFF PASS (30 checks) with its floorplan, SLVT,
 skew and scan checks. The top was built to GDS with its routed ECO and no
 router violation, and its floorplan, SLVT, scan (36 chains, 32.4 minutes)
-and four-state checks pass. The top's `signoff run` had not ended when this
-record was written: of the checks it had finished, every one passed
-(slack 36 of 36 items, electrical, clocks, IR, LVS, power, crossings and
-the rest) except routing, which failed only on three pending rows under
-which nothing fails any more (removed since); DRC and the project's flat
-timing, flat skew and PLL drop on `r14` were still to come. The ECO's own
-flat timing of `r14` read hold -6.4 ps at FF func on six up-link valid
-paths, the open item below.
+and four-state checks pass. The top's `signoff run`
+(`-D variant=eco`) ended in SIGNOFF FAIL with 28 checks passed: routing
+failed only on three pending rows of `r13` under which nothing fails any
+more (removed since), and record only on the top's cell area (6,112.2 um2
+against the recorded 5,983.3, the 1,257 more delay cells; `runs/signoff.csv`
+now holds `r14`'s figures). Slack passed at every corner and mode, DRC (0
+violations in the windows the deck ran), LVS, IR, power and the rest too.
+The project's flat timing, flat skew and PLL drop steps on `r14` were still
+running when this record was written; the ECO's own flat timing of `r14`
+read hold -6.4 ps at FF func on six up-link valid paths, the open item
+below.
 
 Since `r14`, commit bc407c0 gives the partition's short paths from
 `core_up_valid` their hold delay inside the partition, in front of their
@@ -42,7 +45,7 @@ the sign-off configuration have changed.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Clock, partition | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV; hold at FF | setup +10.8 ps at SS; hold +5.1 ps at FF; SIGNOFF PASS | `r14` (as `agent-r12`) |
-| Clock, top | as above | setup +15.2 / +119.9 / +174.7 ps at SS / TT / FF; hold +13.5 / +9.7 / +4.2 ps, func and shift alike; TNS 0 | `r13` eco |
+| Clock, top | as above | setup +26.1 / +128.3 / +177.3 ps at SS / TT / FF; hold +11.4 / +10.1 / +6.0 ps func, +10.5 / +10.1 / +6.0 ps shift | `r14` eco, sign-off |
 | Flat timing, both levels | as above | setup +3.3 ps at SS func; hold +4.2 ps at FF, +13.5 ps at SS, both modes (ports counted from the reference register of the flat session, see `runs/top_r13.rst`) | `r13` eco, `scripts/flat_timing.py` |
 | Skew over all flops, from `u_pll/clk_out` | at most 100 ps | 84.8 ps at most over SS and FF | `r13` eco, `scripts/flat_skew.py` |
 | Save time, 32 KB a core, port always ready | at most 8,500 cycles | 8,402 cycles | bench `workload` |
@@ -54,10 +57,10 @@ the sign-off configuration have changed.
 | Channels between partitions | at most 12 um | 10.08 um | `top-r12` |
 | Reserved M6 tracks free | at least 90% | 92.0% (450 of 489) in the routed partition | `agent-r12` |
 | SLVT share | at most 35% of cells | 15.11% of 257,408 cells (both levels) | `r14` eco |
-| Static IR drop | 1% partition, 2% top, 2% `VDD_PLL` | partition 0.51%; top 1.57%; PLL drop plus bounce 1.46% | `agent-r12`, `r13` eco |
-| Power | | 223.8 mW (partitions 25.5 mW each) | `r13` eco |
+| Static IR drop | 1% partition, 2% top, 2% `VDD_PLL` | partition 0.51%; top 1.57% (`r14`); PLL drop plus bounce 1.46% (`r13`) | `r14`, `r13` eco |
+| Power | | 223.7 mW (partitions 25.5 mW each) | `r14` eco |
 | PLL keep-out clean | no cell, no foreign wire on M1 to M7 | clean; signals on M2 to M7 only | `scripts/check_top_floorplan.py`, `r14` eco |
-| DRC | no class of error beyond a stock block's | clean in the 300 of 1,500 windows that the deck ran | `r13` eco |
+| DRC | no class of error beyond a stock block's | 0 violations in the windows that the deck ran | `r14` eco |
 | Slew | Liberty's 320 ps | met at every pin and corner | `r13` eco |
 | Router violations | none | 0 on the base and after each of the ECO's two rounds | `r14` |
 | No unknown control output after reset | none | none in 400 core cycles | `scripts/xcheck.py`, `r14` |
@@ -142,8 +145,8 @@ Open, each with its figure in `signoff/pending`:
   missed hold after routing and took 1,223 more delay cells in the routed
   ECO (`runs/top_r14.rst`). The tree has to be routed as it is drawn, ahead
   of the signal nets, before the hold judged at global route holds.
-- the end of `r14`'s top sign-off (DRC) and of its flat timing, flat skew
-  and PLL drop checks, which had not run when this record was written.
+- `r14`'s flat timing, flat skew and PLL drop steps, which had not ended
+  when this record was written.
 
 Weaknesses, listed:
 
