@@ -8,8 +8,7 @@ in which the top's hold delay cells are placed at global route from flat
 timing (``runs/top_hold_grt.rst``) and in which flat timing counts the ports'
 delays from sign-off's reference register.
 
-Verdicts read while the run went on (the flat checks after the top's
-``signoff run`` had not ended when this record was written)::
+Verdicts::
 
    synth-sorotin_cse      PASS     45 s
    build-cse_agent        PASS   4528 s
@@ -40,8 +39,15 @@ now holds ``r14``'s figures. Sign-off's slack, worst per corner (ps)::
    shift  setup +975.5 SS  +982.6 TT  +985.3 FF   hold +10.5 SS  +10.1 TT  +6.0 FF
 
 DRC 0 violations in the windows the deck ran, IR drop 1.57%, power
-223.7 mW, router violations 0. The flat timing, flat skew and PLL drop
-steps that follow it had not ended when this record was written.
+223.7 mW, router violations 0. The steps after it::
+
+   signoff-sorotin_cse    FAIL   2260 s  28 passed; failed: routing, record
+   flat-timing            FAIL    264 s  hold -6.4 ps at FF func, 6 endpoints
+   flat-skew              FAIL      1 s  skew 103.3 ps at SS over 100 ps
+   pll-supply-drop        PASS      1 s  1.46% at most 2%
+
+``make signoff`` ended in MAKE SIGNOFF FAIL: 3 of 18 steps failed. The flat
+skew (``r13``: 84.8 ps) follows from the routed arrivals above.
 
 Partition
 ---------

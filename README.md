@@ -24,10 +24,9 @@ more (removed since), and record only on the top's cell area (6,112.2 um2
 against the recorded 5,983.3, the 1,257 more delay cells; `runs/signoff.csv`
 now holds `r14`'s figures). Slack passed at every corner and mode, DRC (0
 violations in the windows the deck ran), LVS, IR, power and the rest too.
-The project's flat timing, flat skew and PLL drop steps on `r14` were still
-running when this record was written; the ECO's own flat timing of `r14`
-read hold -6.4 ps at FF func on six up-link valid paths, the open item
-below.
+`make signoff` ended in MAKE SIGNOFF FAIL, 3 of 18 steps failed: that
+sign-off, flat timing (hold -6.4 ps at FF func on six up-link valid paths)
+and flat skew (103.3 ps at SS against 100 ps); the PLL drop passed (1.46%).
 
 Since `r14`, commit bc407c0 gives the partition's short paths from
 `core_up_valid` their hold delay inside the partition, in front of their
@@ -46,8 +45,8 @@ the sign-off configuration have changed.
 |---|---|---|---|
 | Clock, partition | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV; hold at FF | setup +10.8 ps at SS; hold +5.1 ps at FF; SIGNOFF PASS | `r14` (as `agent-r12`) |
 | Clock, top | as above | setup +26.1 / +128.3 / +177.3 ps at SS / TT / FF; hold +11.4 / +10.1 / +6.0 ps func, +10.5 / +10.1 / +6.0 ps shift | `r14` eco, sign-off |
-| Flat timing, both levels | as above | setup +3.3 ps at SS func; hold +4.2 ps at FF, +13.5 ps at SS, both modes (ports counted from the reference register of the flat session, see `runs/top_r13.rst`) | `r13` eco, `scripts/flat_timing.py` |
-| Skew over all flops, from `u_pll/clk_out` | at most 100 ps | 84.8 ps at most over SS and FF | `r13` eco, `scripts/flat_skew.py` |
+| Flat timing, both levels | as above | setup +7.1 ps at SS func; hold **-6.4 ps** at FF func (6 up-link valid paths), +5.1 ps at FF shift | `r14` eco, `scripts/flat_timing.py` |
+| Skew over all flops, from `u_pll/clk_out` | at most 100 ps | **103.3 ps** at SS (`r13`: 84.8 ps) | `r14` eco, `scripts/flat_skew.py` |
 | Save time, 32 KB a core, port always ready | at most 8,500 cycles | 8,402 cycles | bench `workload` |
 | All-core acknowledge to commit | at most 8 cycles | 5 cycles | bench, every run |
 | Cells | about 191,000 | 26,809 per routed partition (x 8), 257,408 standard cells in all | `r14` eco |
@@ -145,8 +144,8 @@ Open, each with its figure in `signoff/pending`:
   missed hold after routing and took 1,223 more delay cells in the routed
   ECO (`runs/top_r14.rst`). The tree has to be routed as it is drawn, ahead
   of the signal nets, before the hold judged at global route holds.
-- `r14`'s flat timing, flat skew and PLL drop steps, which had not ended
-  when this record was written.
+- flat skew: 103.3 ps at SS on `r14` against 100 ps (`r13`: 84.8 ps), from
+  the same routed H-tree arrivals as the item above.
 
 Weaknesses, listed:
 
