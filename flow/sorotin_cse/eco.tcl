@@ -141,6 +141,17 @@ if {$max_rounds > 0} {
   # Trim the partitions' clock against the top's registers
   source $::env(PROJECT_DIR)/flow/sorotin_cse/clock_trim.tcl
   lassign [::clock_trim::run $netlist $spef $flat_paths $flat_summary] netlist flat_paths flat_summary
+
+  # Estimate again and annotate the extraction over it, as at load
+  # The trim swaps masters through the database, which marks the H-tree's nets
+  # for a new estimate outside any repair; the first insert_buffer of the hold
+  # rounds then stops on them (EST-0104, met on trial top-htree-3's routed
+  # layout, runs/top_htree_route.rst). A swap changes no wire, so the base's
+  # extraction still holds for every net.
+  estimate_parasitics -placement
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
 }
 
 # Repair rounds
