@@ -239,19 +239,9 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
   puts "ECO: round $round, $touched nets to route again"
 
   # Route the changed nets
-  # Pin access runs first, as in the flow's global-route step, so that the
-  # global router lays the changed nets' guides to the access points that the
-  # detailed router then uses. Without it, the router of trial top-htree-3's
-  # ECO stopped on a flop's D pin whose net an ECO cell had split (DRT-1231,
-  # runs/top_htree_route.rst).
   # The end of an incremental route is given no congestion report file: from
   # the second round on, the router wrote the report under a corrupted name.
   set step_start [clock seconds]
-  set access_args ""
-  append_env_var access_args dbProcessNode -db_process_node 1
-  append_env_var access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-  append_env_var access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-  pin_access {*}$access_args
   global_route -end_incremental -allow_congestion
   puts "ECO: round $round, global route in [minutes_since $step_start] min"
   # The router can stop on a pin of an untouched net that has lost its access
