@@ -33,3 +33,5 @@ top-htree-a,4b62748,sorotin_cse,route (no ECO),+21.8,0,-21.8,,0,145066,,r14's gl
 top-htree-1,e95b575 without the spacing rule,sorotin_cse,route (no ECO),+5.0,0,-26.1,,0,145066,,straight H-tree routes from the first global route on r14's clock-tree database (4 threads GRT / 8 DRT); 1904 delay cells at global route; pins spread 32.0 ps at SS from uneven coupling; flat skew 96.9 ps SS; trim kept no level (setup)
 top-htree-2,e95b575 with double width,sorotin_cse,route (stopped),,,,,15,145066,,H-tree rule of twice the width and spacing on M4 and M5: detailed route stalled at 15-18 RECTONLY violations on M4/M5 and was stopped after iteration 15
 top-htree-3,e95b575,sorotin_cse,route (no ECO),-17.4,-507.5,-7.1,,0,145066,,straight H-tree routes with twice the spacing on M4/M5 (GRT 4 threads / DRT 12 threads); pins within 14.1 ps at SS; flat skew 61.0 ps SS / 45.1 FF; flat setup -17.4 on 53 coreN_up_valid endpoints of the west partitions; flat hold -7.1 on 6 before any ECO
+top-htree-3-eco,b15bfb1,sorotin_cse,eco (stopped),+6.0,,-7.1,,,145066,,routed ECO on trial 3's layout (6 threads): trim 2 levels (3 cells to RVT) for +6.0 ps flat setup SS and 80.8 ps flat skew; 199 delay cells in round 1; detailed route stopped on DRT-1231 at u_merge/g_entry[11].data[80]/D; in-session retry 15618/2799/2078 violations after 3 iterations; stopped
+top-htree-3-eco-pa,3901b78,sorotin_cse,eco (stopped),+6.0,,,,15276,145066,,as top-htree-3-eco with pin access before the incremental global route: 15276 violations after the first iteration of round 1; stopped; reverted in fa7f3be

@@ -202,8 +202,58 @@ at FF.
 Not run
 -------
 
-None of the trials ran the routed ECO's hold rounds, the final report, the
-views, sign-off or the scan shift; their figures are the routed base's,
-timed flat on the trial's own extraction. The trim ran in a session that
-loads the routed layout as the ECO does, not inside the ECO. HEAD has not
-been built end to end with these changes.
+None of the trials above ran the routed ECO's hold rounds, the final
+report, the views, sign-off or the scan shift; their figures are the routed
+base's, timed flat on the trial's own extraction. The trim ran in a session
+that loads the routed layout as the ECO does, not inside the ECO.
+
+The routed ECO on trial 3
+-------------------------
+
+Trial 3's routed layout was then run through the whole routed ECO
+(``eco.tcl`` of commit aa51a8b, 6 threads, the partition of run
+``agent-upvalid-swap`` for flat timing), in a build folder of its own.
+Three findings, each a change or a listed weakness:
+
+1. The ECO stopped at its first hold cell::
+
+      [ERROR EST-0104] inconsistent parasitics state
+
+   The trim swaps masters through the database outside any repair, which
+   leaves the H-tree's nets marked for a new estimate; ``insert_buffer``
+   then refuses to start. A minimal session (load as the ECO does, swap
+   ``clk_partitions_trunk_0`` to RVT, ``global_route -start_incremental``,
+   one ``insert_buffer``) fails the same way, and passes when the
+   placement estimate is made again and the base's extraction read over
+   it after the swap. Commit b15bfb1 does that after the trim; a swap
+   changes no wire, so the extraction still holds for every net.
+
+2. With that, the trial's ECO took the same two trim levels (flat setup
+   +6.0 ps at SS, skew 80.8 ps) and placed 199 delay cells in round 1
+   (153 ``HB1xp67``, 43 ``HB2xp67``, 2 ``HB3xp67``, 1 ``HB4xp67``), all
+   within their flat setup slack. The detailed router then stopped near
+   the end of its first iteration on a pin of a flop that the ECO did not
+   touch, whose D net an ECO cell on a neighbour's scan input had split::
+
+      [ERROR DRT-1231] Pin u_merge/g_entry\[11\].data\[80\]$_DFF_P_/D does not have access point
+
+   The router raises this when a worker holds a pin of one of its nets
+   whose access points all lie outside the worker's box. Pin access had
+   found points for every pin (``#stdCellPinNoAp = 0``), and the nearest
+   ECO cell sat a row away from the flop. The ECO's retry (the cell's nets
+   routed afresh, the router run again in the same session) started from
+   the failed run's routes: 15,618 violations after its first iteration,
+   2,799 and 2,078 after the next two (``r14``'s round 1: 555, 199, 204,
+   0). The trial was stopped there. ``r13``'s ECO had met the same error
+   and ended at 1,054 violations.
+
+3. Running pin access before the incremental global route, as the flow's
+   own global-route step does (commit 3901b78), gave 15,276 violations
+   after the first iteration of round 1 on the same layout: the pin-access
+   run loads the detailed router's design before the route, as the failed
+   attempt had. Commit fa7f3be takes it out again.
+
+The error of item 2 is therefore open: the ECO can't yet recover from it
+inside one session, and nothing here prevents it. It depends on where the
+rounds' cells land; ``r14``'s two rounds (1,169 and 56 cells) did not meet
+it.
