@@ -232,15 +232,17 @@ Three findings, each a change or a listed weakness:
    +6.0 ps at SS, skew 80.8 ps) and placed 199 delay cells in round 1
    (153 ``HB1xp67``, 43 ``HB2xp67``, 2 ``HB3xp67``, 1 ``HB4xp67``), all
    within their flat setup slack. The detailed router then stopped near
-   the end of its first iteration on a pin of a flop that the ECO did not
-   touch, whose D net an ECO cell on a neighbour's scan input had split::
+   the end of its first iteration on the D pin of a flop that the ECO did
+   not touch (whether its net was among the 398 routed again was not
+   checked; commit 3901b78's message says so without that check)::
 
       [ERROR DRT-1231] Pin u_merge/g_entry\[11\].data\[80\]$_DFF_P_/D does not have access point
 
    The router raises this when a worker holds a pin of one of its nets
    whose access points all lie outside the worker's box. Pin access had
    found points for every pin (``#stdCellPinNoAp = 0``), and the nearest
-   ECO cell sat a row away from the flop. The ECO's retry (the cell's nets
+   ECO cell sat two rows above the flop, in the layout written just before
+   the route. The ECO's retry (the cell's nets
    routed afresh, the router run again in the same session) started from
    the failed run's routes: 15,618 violations after its first iteration,
    2,799 and 2,078 after the next two (``r14``'s round 1: 555, 199, 204,
