@@ -35,3 +35,4 @@ top-htree-2,e95b575 with double width,sorotin_cse,route (stopped),,,,,15,145066,
 top-htree-3,e95b575,sorotin_cse,route (no ECO),-17.4,-507.5,-7.1,,0,145066,,straight H-tree routes with twice the spacing on M4/M5 (GRT 4 threads / DRT 12 threads); pins within 14.1 ps at SS; flat skew 61.0 ps SS / 45.1 FF; flat setup -17.4 on 53 coreN_up_valid endpoints of the west partitions; flat hold -7.1 on 6 before any ECO
 top-htree-3-eco,b15bfb1,sorotin_cse,eco (stopped),+6.0,,-7.1,,,145066,,routed ECO on trial 3's layout (6 threads): trim 2 levels (3 cells to RVT) for +6.0 ps flat setup SS and 80.8 ps flat skew; 199 delay cells in round 1; detailed route stopped on DRT-1231 at u_merge/g_entry[11].data[80]/D; in-session retry 15618/2799/2078 violations after 3 iterations; stopped
 top-htree-3-eco-pa,3901b78,sorotin_cse,eco (stopped),+6.0,,,,15276,145066,,as top-htree-3-eco with pin access before the incremental global route: 15276 violations after the first iteration of round 1; stopped; reverted in fa7f3be
+r15,fa7f3be,sorotin_cse,signoff (feed),+16.6,0,-6.8,,0,145066,,make signoff NUM_CORES=8 TOP_VARIANT=feed from an empty build (clone moved from aa51a8b to fa7f3be before the stages that read the changed ECO script; ECO stopped on DRT-1231 in round 1): partition SIGNOFF PASS; top SIGNOFF FAIL (slack: hold -2.3 FF func / -4.3 -1.3 -6.8 shift; record cell area pending); flat skew 61.7 ps PASS; flat timing hold -2.3 FF func; scan 20.3 min PASS; 1664 delay cells at global route

@@ -9,72 +9,72 @@ order that its remap table gives. It is built in ASAP7 at 1.0 GHz from its own
 PLL, as eight copies of one hardened save agent (`cse_agent`, four 256x64
 staging SRAMs each) around a top-level spine (`sorotin_cse`).
 
-![Sorotin-CSE routed top (run r14, variant eco), signal metals M2 to M7: eight save agent partitions, the PLL at the west end of the spine](doc/images/sorotin_cse_route.png)
+![Sorotin-CSE routed top (run r15, variant feed), signal metals M2 to M7: eight save agent partitions, the PLL at the west end of the spine](doc/images/sorotin_cse_route.png)
 
-The design is **not signed off**. Release run `r14` is one `make signoff`
-of commit 4b62748 in a clean clone with an empty `build/` (8 threads a flow
-call, `runs/top_r14.rst`); every figure below marked `r14` comes from it.
-The partition ends in SIGNOFF PASS (30 checks) with its floorplan, SLVT,
-skew and scan checks. The top was built to GDS with its routed ECO and no
-router violation, and its floorplan, SLVT, scan (36 chains, 32.4 minutes)
-and four-state checks pass. The top's `signoff run`
-(`-D variant=eco`) ended in SIGNOFF FAIL with 28 checks passed: routing
-failed only on three pending rows of `r13` under which nothing fails any
-more (removed since), and record only on the top's cell area (6,112.2 um2
-against the recorded 5,983.3, the 1,257 more delay cells; `runs/signoff.csv`
-now holds `r14`'s figures). Slack passed at every corner and mode, DRC (0
-violations in the windows the deck ran), LVS, IR, power and the rest too.
-`make signoff` ended in MAKE SIGNOFF FAIL, 3 of 18 steps failed: that
-sign-off, flat timing (hold -6.4 ps at FF func on six up-link valid paths)
-and flat skew (103.3 ps at SS against 100 ps); the PLL drop passed (1.46%).
+The design is **not signed off**. Release run `r15` is one `make signoff`
+in a clean clone with an empty `build/` (8 threads a flow call,
+`runs/top_r15.rst`); every figure below marked `r15` comes from it. It
+started on commit aa51a8b. The clone was moved forward while it ran, only
+the top's routed ECO script changed, and the make was started again in the
+ECO stage, so that every stage's inputs are those of commit fa7f3be (the
+content stamps read every stage current there) and the pending list that
+of 5551dff. The partition ends in SIGNOFF PASS (30 checks) with its
+floorplan, SLVT, skew and scan checks. The top was routed with the
+partition H-tree routed as drawn (0 router violations), and its flat skew
+is 61.7 ps at SS (`r14`: 103.3 ps). Its routed ECO stopped in round 1 on
+a router error (DRT-1231, a pin with no access point inside a worker, met
+before on `r13` and on a trial), so the top was signed off on its routed
+base with the grid feed (`TOP_VARIANT=feed`). That sign-off ended in
+SIGNOFF FAIL with 28 checks passed, routing, DRC, LVS, IR and power among
+them: it failed only on hold slack, -2.3 ps at FF func on three `u_merge`
+scan inputs and -4.3 / -1.3 / -6.8 ps at SS / TT / FF in shift on one
+synchronizer's first stage, the endpoints the ECO was to mend; the top's
+recorded cell area is open in a pending row. The last `make signoff`
+(`TOP_VARIANT=feed`) ended in MAKE SIGNOFF FAIL, 2 of 18 steps failed: that sign-off and flat timing (the
+same hold misses). Flat skew, the PLL drop (1.46%), the scan shift (36
+chains, 20.3 minutes), the four-state check, the floorplan and the SLVT
+share (15.23%) pass.
 
-Since `r14`, commit bc407c0 gives the partition's short paths from
-`core_up_valid` their hold delay inside the partition, in front of their
-endpoints, and commit 4b97c1a ends that ECO with threshold-voltage swaps,
-which need no new route (`runs/agent_up_valid_hold.rst`). That partition,
-built by the ECO stage alone on the same routed base, reads SIGNOFF PASS
-(setup +11.36 ps at SS, hold +5.16 ps at FF, one cell swapped) and passes
-flat timing with `r14`'s routed top in every mode (setup +8.0 ps at SS,
-hold +5.3 ps at FF). Commits e95b575 and c359fd8 then route the partition H-tree as it is drawn,
-straight on M4 and M5 from the first global route under a double-spacing
-rule, and let the routed ECO trim the partitions' clock against the top's
-registers by threshold-voltage swaps before it repairs hold
-(`runs/top_htree_route.rst`). On `r14`'s clock-tree database, its global
-route and detailed route with these changes gave partition pins within
-14.1 ps at SS (23.8 ps on `r14`), and after the trim flat skew of 80.8 ps
-at SS and 52.9 ps at FF with +5.2 ps of flat setup and only 14 flat hold
-endpoints left for the routed ECO (trial `top-htree-3`, not carried through
-the ECO). HEAD has not been built end to end with these changes. RTL is frozen at
-commit 9b8bdb1; since then only constraints, flow scripts, the bench and
-the sign-off configuration have changed.
+Since `r14`, the partition ECO gives the short paths from `core_up_valid`
+their hold delay inside the partition and ends in threshold-voltage swaps
+(commits bc407c0 and 4b97c1a, `runs/agent_up_valid_hold.rst`); `r14`'s
+flat hold misses on those paths are gone in `r15`. Commits e95b575 and
+c359fd8 route the partition H-tree straight on M4 and M5 from the first
+global route under a double-spacing rule and let the routed ECO trim the
+partitions' clock by threshold-voltage swaps (`runs/top_htree_route.rst`);
+on `r15` the trim found setup and skew within its aims and swapped
+nothing. Commit b15bfb1 mends the ECO's parasitics after a trim (EST-0104,
+found by running the ECO on a trial's layout). RTL is frozen at commit
+9b8bdb1; since then only constraints, flow scripts, the bench and the
+sign-off configuration have changed.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, partition | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV; hold at FF | setup +10.8 ps at SS; hold +5.1 ps at FF; SIGNOFF PASS | `r14` (as `agent-r12`) |
-| Clock, top | as above | setup +26.1 / +128.3 / +177.3 ps at SS / TT / FF; hold +11.4 / +10.1 / +6.0 ps func, +10.5 / +10.1 / +6.0 ps shift | `r14` eco, sign-off |
-| Flat timing, both levels | as above | setup +7.1 ps at SS func; hold **-6.4 ps** at FF func (6 up-link valid paths), +5.1 ps at FF shift | `r14` eco, `scripts/flat_timing.py` |
-| Skew over all flops, from `u_pll/clk_out` | at most 100 ps | **103.3 ps** at SS (`r13`: 84.8 ps) | `r14` eco, `scripts/flat_skew.py` |
+| Clock, partition | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV; hold at FF | setup +11.357 ps at SS; hold +5.156 ps at FF; SIGNOFF PASS | `r15` |
+| Clock, top | as above | setup +16.6 / +117.5 / +167.2 ps at SS / TT / FF; hold +15.6 / +6.3 / **-2.3** ps func (3 endpoints at FF), **-4.3 / -1.3 / -6.8** ps shift | `r15` feed, sign-off |
+| Flat timing, both levels | as above | setup +9.1 ps at SS func; hold **-2.3 ps** at FF func (3 `u_merge` scan inputs), **-6.8 / -4.3 ps** at FF / SS shift (one synchronizer) | `r15` feed, `scripts/flat_timing.py` |
+| Skew over all flops, from `u_pll/clk_out` | at most 100 ps | 61.7 ps at SS (`r14`: 103.3 ps) | `r15` feed, `scripts/flat_skew.py` |
 | Save time, 32 KB a core, port always ready | at most 8,500 cycles | 8,402 cycles | bench `workload` |
 | All-core acknowledge to commit | at most 8 cycles | 5 cycles | bench, every run |
-| Cells | about 191,000 | 26,809 per routed partition (x 8), 257,408 standard cells in all | `r14` eco |
+| Cells | about 191,000 | 26,844 per routed partition (x 8), 255,423 standard cells in all | `r15` feed |
 | `WARP_ENTRIES` | 32 to 64, nearest 22,000 cells per agent | 64 (16,948 cells at synthesis) | `agent-w64-gp` |
 | Partition utilization | 52% at the start | 51.9% entering placement | `agent-w64-gp` |
 | Die | outline at RTL freeze, a goal | 496.8 x 292.0 um = 145,066 um2; partition 115.776 x 93.984 um | goals pass, `top-r12` |
 | Channels between partitions | at most 12 um | 10.08 um | `top-r12` |
 | Reserved M6 tracks free | at least 90% | 92.0% (450 of 489) in the routed partition | `agent-r12` |
-| SLVT share | at most 35% of cells | 15.11% of 257,408 cells (both levels) | `r14` eco |
-| Static IR drop | 1% partition, 2% top, 2% `VDD_PLL` | partition 0.51%; top 1.57% (`r14`); PLL drop plus bounce 1.46% (`r13`) | `r14`, `r13` eco |
-| Power | | 223.7 mW (partitions 25.5 mW each) | `r14` eco |
-| PLL keep-out clean | no cell, no foreign wire on M1 to M7 | clean; signals on M2 to M7 only | `scripts/check_top_floorplan.py`, `r14` eco |
-| DRC | no class of error beyond a stock block's | 0 violations in the windows that the deck ran | `r14` eco |
+| SLVT share | at most 35% of cells | 15.23% of 255,423 cells (both levels); partition 16.15% | `r15` feed |
+| Static IR drop | 1% partition, 2% top, 2% `VDD_PLL` | partition 0.51%; top 1.57%; PLL drop plus bounce 1.46% | `r15` (top variant feed) |
+| Power | | 223.7 mW (partitions 25.5 mW each) | `r15` feed |
+| PLL keep-out clean | no cell, no foreign wire on M1 to M7 | clean; signals on M2 to M7 only | `scripts/check_top_floorplan.py`, `r15` feed |
+| DRC | no class of error beyond a stock block's | 0 violations in the windows that the deck ran | `r15` feed |
 | Slew | Liberty's 320 ps | met at every pin and corner | `r13` eco |
-| Router violations | none | 0 on the base and after each of the ECO's two rounds | `r14` |
-| No unknown control output after reset | none | none in 400 core cycles | `scripts/xcheck.py`, `r14` |
+| Router violations | none | 0 on the partition and the top's routed base; the top's ECO stopped on DRT-1231 in round 1 | `r15` |
+| No unknown control output after reset | none | none in 400 core cycles | `scripts/xcheck.py`, `r15` |
 | Coverage | 90% lines and branches | 97.5% lines, 97.7% branches at the top; passes at both levels | `r13` |
 | Mutants | 26 of 30, 14 of 20 in control | top 26 and 18; partition 26 and 18 | `r13` |
-| Scan | every chain shifts | 36 chains, 58,283 flops, through the top's ports on the routed netlists | `scripts/scan_shift_sim.py`, `r14` eco (32.4 minutes) |
+| Scan | every chain shifts | 36 chains, 58,283 flops, through the top's ports on the routed netlists | `scripts/scan_shift_sim.py`, `r15` feed (20.3 minutes) |
 
 ## Building
 
@@ -127,30 +127,40 @@ are one extraction under three names.
 Closed: specification and interface, design review table, Murphi models, RTL
 of both levels (frozen), testbench and reference model, constraints by mode,
 PLL views and their page, the partition to GDS with its ECO, views and its
-own signed-off configuration (SIGNOFF PASS in `r14`, from an empty folder),
-and at the top in `r14`: both levels rebuilt by one `make` from one commit,
-the top's hold cells placed at global route and by a routed ECO that routes
-clean (0 router violations in both rounds), the top's floorplan and keep-out
-check (signals on M2 to M7 only), slew at every pin, the SLVT share, the
-scan shift, the four-state check, the partition budgets with their flat
-split, the integration notes, the hand-off views with resolved SDCs, and the
-content stamps.
+own signed-off configuration (SIGNOFF PASS in `r15`, from an empty folder),
+and at the top in `r15`: both levels rebuilt by one `make`, the partition
+H-tree routed as drawn with flat skew of 61.7 ps at SS, flat setup at every
+corner, the flat hold of the partitions' up-link valid, the top's routed
+base with 0 router violations, routing, DRC, LVS, IR and power at sign-off,
+the top's floorplan and keep-out check (signals on M2 to M7 only), slew at
+every pin, the SLVT share, the scan shift, the four-state check, the
+partition budgets with their flat split, the integration notes, the
+hand-off views with resolved SDCs, and the content stamps.
 
 Open, each with its figure in `signoff/pending`:
 
-- flat hold at the partitions' up-link valid: `r14` misses hold at FF func
-  by up to 6.4 ps on six of the eight paths from `coreN_up_valid` into the
-  ingress write pointer. The top can't add delay at that partition pin,
-  since the setup through it enables both ingress entries; HEAD adds the
-  delay inside the partition (commits bc407c0 and 4b97c1a,
-  `runs/agent_up_valid_hold.rst`), not yet built end to end;
-- flat skew: 103.3 ps at SS on `r14` against 100 ps (`r13`: 84.8 ps). On
-  `r14` the east partitions' registers came out about 20 ps later against
-  the top's registers than the global route's estimate, so 1,310 endpoints
-  that met a 10 ps margin at global route missed hold after routing
-  (`runs/top_r14.rst`). HEAD routes the H-tree as it is drawn and trims it
-  on the routed clock (`runs/top_htree_route.rst`); trial `top-htree-3`
-  reaches 80.8 ps at SS before its routed ECO, not yet built end to end.
+- the top's routed ECO: on `r15` its round 1 placed 148 delay cells (125 in
+  `u_merge`, nearly all on scan inputs), and the detailed router stopped on
+  the scan input of a `u_merge` flop that was not one of them
+  (`[ERROR DRT-1231] ... does not have access point`). The router raises
+  this when a worker holds a pin whose access points all lie outside its
+  box. The ECO's retry routes that cell's nets afresh and runs the router
+  again in the same session, but that run starts from the failed run's
+  routes (15,618 violations after one iteration on a trial, against 441 on
+  `r15`'s first try), and running pin access before the ECO's global route
+  gave the same (commit 3901b78, taken out in fa7f3be). The same error met
+  `r13`'s ECO and trial `top-htree-3`'s (`runs/top_htree_route.rst`,
+  `runs/top_r15.rst`). Keeping the rounds' cells off the `u_merge` flops'
+  pins, or routing each round in a fresh session, are the candidates; neither
+  was tried;
+- hold at the top, for want of that ECO (`r15`, variant feed, sign-off and
+  flat timing agree): -2.3 ps at FF func on three `u_merge` scan inputs fed
+  from another entry's flop, and -4.3 / -1.3 / -6.8 ps at SS / TT / FF in
+  shift on the first stage of the `ack_accept` synchronizer between the
+  test-mode roots (rows `sorotin_cse:slack:hold/...` and `flat_timing`);
+- the top's recorded cell area: 5,931.3 um2 on `r15` against the 6,112.2 of
+  `r14`'s ECO variant in `runs/signoff.csv`, from fewer delay cells; the file
+  is renewed by a `signoff run --record` of the layout that is signed off.
 
 Weaknesses, listed:
 
@@ -172,9 +182,16 @@ Weaknesses, listed:
 - the flat setup of `coreN_up_valid` into the ingress entries binds the
   partitions' clock from below: trial `top-htree-3` came out at -17.4 ps on
   the west partitions until the trim moved them 22 ps later, which left
-  +5.2 ps of setup and 80.8 ps of skew. The global route's estimate of the
-  top's register tree runs about 70 ps slow at SS, less for the H-tree, and
-  the balance there rests on it, so the trim does the last step;
+  +5.2 ps of setup and 80.8 ps of skew (`r15`: +9.1 ps and 61.7 ps with no
+  trim). The global route's estimate of the top's register tree runs about
+  70 ps slow at SS, less for the H-tree, and the balance there rests on it,
+  so the trim does the last step;
+- the routed ECO's own timing reads its constraints before any parasitics,
+  so it picks the ports' reference register on other arrivals than
+  sign-off: on `r15` it read -9.4 ps of setup at SS on `axi_arready` into
+  `u_axi`'s read queue, where sign-off read +16.6 ps. The ECO takes the
+  hold needs and each pin's setup slack from flat timing and only a cell's
+  cost from its own timing, and the trim judges setup on flat timing;
 - the partition's ECO times its hold with the clock port undriven, where
   sign-off's constraints drive it with a `BUFx2`; on one scan input that
   reads 2.5 ps more hold in the ECO than in sign-off (+7.65 against +5.16 ps,
