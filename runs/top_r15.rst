@@ -169,3 +169,16 @@ fell from 6,112.2 to 5,931.3 um2, outside the 2% band, and is kept open
 under ``sorotin_cse:record:cell_area_um2``; setup slack (+16.6 against
 +26.1 ps), power (223.7 mW) and wire length (717,340 um) stay inside it.
 ``runs/signoff.csv`` was not renewed, since no ``--record`` run was made.
+
+Trial after the run: a smaller hold margin
+------------------------------------------
+
+With the build ended, the routed ECO ran once more on ``r15``'s kept base
+in a folder of its own (6 threads), with ``ECO_HOLD_MARGIN=2.0`` in place
+of the script's 6 ps, to see whether fewer cells keep the router clear of
+DRT-1231. Round 1 placed 17 delay cells (34 nets routed again, against 148
+and 292), and the router's first iteration ended at 208 violations. At
+00:59, 60% into its second iteration, it had not met the error; the trial
+was still running when this record was written, and it ends with the
+session, so its outcome is not known. A margin of 2 ps is not the flow's
+setting and was not signed off.
