@@ -238,12 +238,47 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
   }
   puts "ECO: round $round, $touched nets to route again"
 
+
   # Route the changed nets
   # The end of an incremental route is given no congestion report file: from
   # the second round on, the router wrote the report under a corrupted name.
   set step_start [clock seconds]
   global_route -end_incremental -allow_congestion
   puts "ECO: round $round, global route in [minutes_since $step_start] min"
+
+  # Route every signal and clock net afresh from its guide
+  # An incremental detailed route on this top has not once ended clean: on
+  # top-r13 it stalled at 1,054 violations, and on top-htree-3 and r15 it
+  # stopped in its third iteration on DRT-1231 at a u_merge scan input beside
+  # the round's cells, after the first iterations had raised 292 changed nets
+  # to 408 violations (runs/top_r15.rst). A retry in the same session then
+  # started from 15,618 violations. The base variant routes the same guides
+  # from no wires to 0 violations in about 45 minutes, and the global router
+  # keeps a guide for every net, the H-tree's straight routes included. Once
+  # the changed nets have their guides, every wire is destroyed and the whole
+  # top is routed again as the base was. The wires go after the incremental
+  # global route, so that it routes only the changed nets again.
+  # ECO_REROUTE = changed routes only the changed nets, as before.
+  set reroute all
+  if {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE) != ""} {
+    set reroute $::env(ECO_REROUTE)
+  }
+  if {$reroute == "all"} {
+    set cleared 0
+    foreach net [$block getNets] {
+      if {[$net isSpecial]} {
+        continue
+      }
+      set wire [$net getWire]
+      if {$wire != "NULL"} {
+        odb::dbWire_destroy $wire
+        incr cleared
+      }
+    }
+    puts "ECO: round $round, the wires of all $cleared routed nets destroyed, to be routed again from their guides"
+  } elseif {$reroute != "changed"} {
+    utl::error FLW 989 "ECO_REROUTE is 'all' or 'changed', not '$reroute'"
+  }
   # The router can stop on a pin of an untouched net that has lost its access
   # point (DRT-1231, top-r6 on a scan input beside new hold buffers). The nets
   # of that pin's cell are then routed afresh and the router runs again.
