@@ -27,7 +27,7 @@ agent-r12,70ee414,cse_agent,signoff,+10.8,0,+5.08,0,0,10881,26809,make signoff i
 top-r12,70ee414,sorotin_cse,signoff feed,+17.7,0,-16.0,0,0,145066,,make signoff in a clean clone (3 h 42 min); slew met; no DRC marker; hold -1.3 func TT to -16.0 shift SS; flat setup -13.2 (core_up_valid behind global-route hold buffers)
 top-r12-eco,347080f,sorotin_cse,signoff eco,+15.8,0,-9.6,,0,145066,255697,hold ECO from flat timing on top-r12: 494 delay cells; 0 router violations; hold -0.07 func FF (axi_rlast) and -9.6 shift SS (status[3] synchronizer); flat setup -13.3
 top-r13,90a5393,sorotin_cse,signoff eco,+15.2,0,+4.2,,0,145066,255731,make signoff in the working build (partition current by its stamps; global route at 786f561 without hold repair); routed ECO from flat timing: 2786 delay cells in two rounds; setup and hold met at sign-off and flat; 1061 router violations left at the east end; spine_up_data[1095] on M8
-top-r14,4b62748,sorotin_cse,signoff eco,+26.1,0,+6.0,0,0,145066,257408,make signoff from an empty build/ in a clean clone (8 threads); 2809 delay cells at global route and 1223 by the routed ECO in two rounds with 0 router violations; flat hold -6.4 func FF on six coreN_up_valid paths (ECO reading); east partitions clocked ~20 ps later against the top than at global route; sign-off FAIL only on three stale pending rows and the recorded cell area; setup +26.1 SS, hold +6.0 FF
+top-r14,4b62748,sorotin_cse,signoff eco,+26.1,0,+6.0,0,0,145066,257408,make signoff from an empty build/ in a clean clone (8 threads); 2809 delay cells at global route and 1223 by the routed ECO in two rounds with 0 router violations; flat hold -6.4 func FF on six coreN_up_valid paths (ECO reading); east partitions clocked ~20 ps later against the top than at global route; sign-off FAIL only on three stale pending rows and the recorded cell area; setup +26.1 SS; hold +6.0 FF
 agent-upvalid-swap,4b97c1a,cse_agent,signoff,+11.4,0,+5.16,0,0,10881,26844,ECO stage alone on the routed base (4 threads): up-link valid hold chains with rounds to 5.1 ps and one threshold-voltage swap; 69 delay cells; SIGNOFF PASS (30 checks) with the goal rows removed; flat timing with r14's routed top +8.0 setup SS / +5.3 hold FF
 top-htree-a,4b62748,sorotin_cse,route (no ECO),+21.8,0,-21.8,,0,145066,,r14's global-route database with straight guides for the H-tree only (8 threads); flat timing on its own extraction; partition pins within 2.2 ps at SS; flat skew 103.7 ps SS; clock trim of 3 levels to SLVT: 84.1 ps at +11.0 ps flat setup
 top-htree-1,e95b575 without the spacing rule,sorotin_cse,route (no ECO),+5.0,0,-26.1,,0,145066,,straight H-tree routes from the first global route on r14's clock-tree database (4 threads GRT / 8 DRT); 1904 delay cells at global route; pins spread 32.0 ps at SS from uneven coupling; flat skew 96.9 ps SS; trim kept no level (setup)
@@ -36,3 +36,4 @@ top-htree-3,e95b575,sorotin_cse,route (no ECO),-17.4,-507.5,-7.1,,0,145066,,stra
 top-htree-3-eco,b15bfb1,sorotin_cse,eco (stopped),+6.0,,-7.1,,,145066,,routed ECO on trial 3's layout (6 threads): trim 2 levels (3 cells to RVT) for +6.0 ps flat setup SS and 80.8 ps flat skew; 199 delay cells in round 1; detailed route stopped on DRT-1231 at u_merge/g_entry[11].data[80]/D; in-session retry 15618/2799/2078 violations after 3 iterations; stopped
 top-htree-3-eco-pa,3901b78,sorotin_cse,eco (stopped),+6.0,,,,15276,145066,,as top-htree-3-eco with pin access before the incremental global route: 15276 violations after the first iteration of round 1; stopped; reverted in fa7f3be
 r15,fa7f3be,sorotin_cse,signoff (feed),+16.6,0,-6.8,,0,145066,,make signoff NUM_CORES=8 TOP_VARIANT=feed from an empty build (clone moved from aa51a8b to fa7f3be before the stages that read the changed ECO script; ECO stopped on DRT-1231 in round 1): partition SIGNOFF PASS; top SIGNOFF FAIL (slack: hold -2.3 FF func / -4.3 -1.3 -6.8 shift; record cell area pending); flat skew 61.7 ps PASS; flat timing hold -2.3 FF func; scan 20.3 min PASS; 1664 delay cells at global route
+r16,2475c6f,sorotin_cse,signoff eco,+18.1,0,+4.0,0,0,145066,,make signoff NUM_CORES=8 on r15's kept build moved to 2475c6f (only the top ECO and after redone): routed ECO routes the whole top again each round; rounds of 148 and 34 delay cells; 0 router violations both rounds; partition SIGNOFF PASS; top SIGNOFF OPEN on the recorded cell area only (5942.9 vs 6112.2); flat timing PASS (hold +4.0 FF; setup +16.2 SS); flat skew 57.7 ps; scan 26.0 min PASS
