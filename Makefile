@@ -208,6 +208,10 @@ ci:
 # beside the partition's build, the partition's sign-off and checks beside the
 # top's build, and the top's sign-off (with the checks that read its folder)
 # beside the top's other checks. Each flow call keeps NUM_CORES threads.
+# The top's sign-off starts only once the partition's has ended: its levels,
+# power and IR checks read the partition's report.json, which a partition
+# sign-off removes when it starts (on r16's second make, with every build
+# current, the two started together and the top's read no report).
 SIGNOFF_OUT := $(BUILD)/signoff
 VERDICTS    := $(SIGNOFF_OUT)/verdicts.txt
 
@@ -236,22 +240,23 @@ signoff:
 	$(call signoff_step,build-cse_agent,$(SUBMAKE) agent-eco); \
 	$(call signoff_step,views-cse_agent,$(SUBMAKE) agent-views,build-cse_agent); \
 	wait $$synth; \
-	( $(call signoff_step,signoff-cse_agent_eco,signoff run signoff/cse_agent_eco.toml --out $(SIGNOFF_OUT)/cse_agent_eco); \
-	  $(call signoff_step,floorplan-cse_agent,$(AGENT_FLOORPLAN_CHECK)); \
+	( $(call signoff_step,signoff-cse_agent_eco,signoff run signoff/cse_agent_eco.toml --out $(SIGNOFF_OUT)/cse_agent_eco) ) & agent_signoff=$$!; \
+	( $(call signoff_step,floorplan-cse_agent,$(AGENT_FLOORPLAN_CHECK)); \
 	  $(call signoff_step,slvt-cse_agent,$(AGENT_SLVT_CHECK)); \
 	  $(call signoff_step,skew-cse_agent,$(AGENT_SKEW_CHECK)); \
 	  $(call signoff_step,scan-cse_agent,$(AGENT_SCAN_CHECK)) ) & agent=$$!; \
 	$(call signoff_step,build-sorotin_cse,$(SUBMAKE) $(TOP_FINAL)/6_final.gds,views-cse_agent); \
 	$(call signoff_step,views-sorotin_cse,$(SUBMAKE) top-views,build-sorotin_cse); \
+	( $(call signoff_step,floorplan-sorotin_cse,$(TOP_FLOORPLAN_CHECK)); \
+	  $(call signoff_step,slvt-both-levels,$(SLVT_CHECK)); \
+	  $(call signoff_step,scan-sorotin_cse,$(TOP_SCAN_CHECK)); \
+	  $(call signoff_step,four-state,$(XCHECK)) ) & checks=$$!; \
+	wait $$agent_signoff; \
 	( $(call signoff_step,signoff-sorotin_cse,signoff run signoff/sorotin_cse.toml -D variant=$(TOP_VARIANT) --out $(SIGNOFF_OUT)/sorotin_cse); \
 	  $(call signoff_step,flat-timing,$(FLAT_TIMING_CHECK)); \
 	  $(call signoff_step,flat-skew,$(FLAT_SKEW_CHECK)); \
 	  $(call signoff_step,pll-supply-drop,$(PLL_DROP_CHECK)) ) & top=$$!; \
-	$(call signoff_step,floorplan-sorotin_cse,$(TOP_FLOORPLAN_CHECK)); \
-	$(call signoff_step,slvt-both-levels,$(SLVT_CHECK)); \
-	$(call signoff_step,scan-sorotin_cse,$(TOP_SCAN_CHECK)); \
-	$(call signoff_step,four-state,$(XCHECK)); \
-	wait $$agent; wait $$top
+	wait $$agent; wait $$checks; wait $$top
 	@echo "signoff: verdicts (logs in $(SIGNOFF_OUT)/logs)"; \
 	cat $(VERDICTS); \
 	failed=$$(awk '$$2 != "PASS"' $(VERDICTS) | wc -l); \
