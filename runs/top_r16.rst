@@ -147,5 +147,44 @@ The record
 
 A ``signoff run --record`` beside the make's own top sign-off, scan shift
 and flat timing was stopped by the kernel's out-of-memory killer after its
-gate-level step (10 GB resident), so it wrote no record. It was run again
-alone afterwards; its outcome is in the section below.
+gate-level step (its process held 10 GB), so it wrote no record; a top
+sign-off is now run beside no other one. Run again alone in the clone, on
+the pending list of commit 9c2681b (empty), ``signoff run
+signoff/sorotin_cse.toml -D variant=eco --record`` ended in::
+
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS sorotin_cse: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+and renewed five of the top's figures in ``runs/signoff.csv`` (commit
+fc3df8b): cell area 6,112.2 to 5,942.87 um2, hold slack 5.995 to 4.045 ps,
+setup slack 26.138 to 18.106 ps, power 223.729 to 223.719 mW, wire
+717,813 to 717,500 um.
+
+Second make, after the record
+-----------------------------
+
+The second ``make signoff`` (commit fc3df8b, every build stage current)
+failed for a fault of the make, not of the layout. With nothing to build,
+the partition's sign-off and the top's started together; the partition's
+sign-off empties its folder when it starts, so the top's levels, power
+and IR checks, 503 s in, found no ``build/signoff/cse_agent_eco/report.json``
+(``error run: macro.report: there is no file ...``), and the record then
+missed the power figure. The PLL drop check, which reads the top's IR
+output, failed for the same reason. Its verdicts, from the saved copy::
+
+   signoff-cse_agent_eco  PASS    872 s  SIGNOFF PASS cse_agent_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   scan-sorotin_cse       PASS   1909 s  SCAN SHIFT PASS: 36 chains, 58283 flops, pattern of 2600 bits through each, 31.8 min
+   signoff-sorotin_cse    FAIL   2382 s  SIGNOFF FAIL sorotin_cse (not signed off): 26 passed; failed: power, ir, levels, record; not applicable: frozen, antenna, rebuilt, faults
+   flat-timing            PASS    351 s
+   flat-skew              PASS      2 s  FLAT SKEW PASS: sorotin_cse, clk_core skew at most 57.7 ps against 100 ps
+   pll-supply-drop        FAIL      0 s  PLL SUPPLY DROP FAIL: /work/rel4/build/signoff/sorotin_cse/ir/VDD_PLL.voltage.csv not found
+
+The other steps passed as in the first make. On the first make the top's
+build took 8,216 s, so the partition's sign-off had long ended; on ``r15``
+it was 478 s against 463 s, so the race was won there by 15 s. Commit
+312c8d9 starts the top's sign-off only once the partition's has ended.
+
+Third make, at 312c8d9
+----------------------
+
+THIRD_MAKE

@@ -9,72 +9,73 @@ order that its remap table gives. It is built in ASAP7 at 1.0 GHz from its own
 PLL, as eight copies of one hardened save agent (`cse_agent`, four 256x64
 staging SRAMs each) around a top-level spine (`sorotin_cse`).
 
-![Sorotin-CSE routed top (run r15, variant feed), signal metals M2 to M7: eight save agent partitions, the PLL at the west end of the spine](doc/images/sorotin_cse_route.png)
+![Sorotin-CSE routed top (run r16, variant eco), signal metals M2 to M7: eight save agent partitions, the PLL at the west end of the spine](doc/images/sorotin_cse_route.png)
 
-The design is **not signed off**. Release run `r15` is one `make signoff`
-in a clean clone with an empty `build/` (8 threads a flow call,
-`runs/top_r15.rst`); every figure below marked `r15` comes from it. It
-started on commit aa51a8b. The clone was moved forward while it ran, only
-the top's routed ECO script changed, and the make was started again in the
-ECO stage, so that every stage's inputs are those of commit fa7f3be (the
-content stamps read every stage current there) and the pending list that
-of 5551dff. The partition ends in SIGNOFF PASS (30 checks) with its
-floorplan, SLVT, skew and scan checks. The top was routed with the
-partition H-tree routed as drawn (0 router violations), and its flat skew
-is 61.7 ps at SS (`r14`: 103.3 ps). Its routed ECO stopped in round 1 on
-a router error (DRT-1231, a pin with no access point inside a worker, met
-before on `r13` and on a trial), so the top was signed off on its routed
-base with the grid feed (`TOP_VARIANT=feed`). That sign-off ended in
-SIGNOFF FAIL with 28 checks passed, routing, DRC, LVS, IR and power among
-them: it failed only on hold slack, -2.3 ps at FF func on three `u_merge`
-scan inputs and -4.3 / -1.3 / -6.8 ps at SS / TT / FF in shift on one
-synchronizer's first stage, the endpoints the ECO was to mend; the top's
-recorded cell area is open in a pending row. The last `make signoff`
-(`TOP_VARIANT=feed`) ended in MAKE SIGNOFF FAIL, 2 of 18 steps failed: that sign-off and flat timing (the
-same hold misses). Flat skew, the PLL drop (1.46%), the scan shift (36
-chains, 20.3 minutes), the four-state check, the floorplan and the SLVT
-share (15.23%) pass.
+Both levels end in SIGNOFF PASS on run `r16` (`runs/top_r16.rst`); every
+figure below marked `r16` comes from it. Run `r16` is `make signoff
+NUM_CORES=8` in the clean clone of release run `r15` (`runs/top_r15.rst`),
+whose build started empty, moved to commit 2475c6f. That commit changes
+only the top's routed ECO script, so the content stamps kept every stage up
+to the top's routed base from `r15` (the same inputs at both commits) and
+the make ran the top's ECO, its views and every sign-off step. Its first
+make ended in MAKE SIGNOFF FAIL with 1 of 18 steps failed: the top's
+sign-off was SIGNOFF OPEN only on its recorded cell area, which
+`runs/signoff.csv` still held from `r14`. `signoff run --record` on `r16`'s
+layout then ended in SIGNOFF PASS (29 checks) and renewed the file (commit
+fc3df8b). `make signoff` at that commit, with every build stage current,
+started both levels' sign-offs together, so that the top's read no
+partition report (levels, power and IR failed); commit 312c8d9 makes the
+top's sign-off wait for the partition's, and `make signoff` at 312c8d9
+ended in MAKE_SIGNOFF_RESULT. `signoff run --release` on the partition
+ended in SIGNOFF PASS; on the top it was not run.
+
+The top's routed ECO now routes the whole top again in each round from the
+global router's guides, as the base variant is routed (commit 2475c6f,
+`runs/top_r16.rst`): the incremental detailed route had stopped on DRT-1231
+or stalled on every run before. Two rounds placed 148 and 34 delay cells,
+each routed to 0 violations in about 50 minutes. The top's hold is then
++4.0 ps at FF in both modes at sign-off and in flat timing, setup +18.1 ps
+at SS, and flat skew 57.7 ps at SS.
 
 Since `r14`, the partition ECO gives the short paths from `core_up_valid`
 their hold delay inside the partition and ends in threshold-voltage swaps
-(commits bc407c0 and 4b97c1a, `runs/agent_up_valid_hold.rst`); `r14`'s
-flat hold misses on those paths are gone in `r15`. Commits e95b575 and
-c359fd8 route the partition H-tree straight on M4 and M5 from the first
-global route under a double-spacing rule and let the routed ECO trim the
-partitions' clock by threshold-voltage swaps (`runs/top_htree_route.rst`);
-on `r15` the trim found setup and skew within its aims and swapped
-nothing. Commit b15bfb1 mends the ECO's parasitics after a trim (EST-0104,
-found by running the ECO on a trial's layout). RTL is frozen at commit
-9b8bdb1; since then only constraints, flow scripts, the bench and the
-sign-off configuration have changed.
+(commits bc407c0 and 4b97c1a, `runs/agent_up_valid_hold.rst`). Commits
+e95b575 and c359fd8 route the partition H-tree straight on M4 and M5 from
+the first global route under a double-spacing rule and let the routed ECO
+trim the partitions' clock by threshold-voltage swaps
+(`runs/top_htree_route.rst`); on `r15` and `r16` the trim found setup and
+skew within its aims and swapped nothing. Commit b15bfb1 mends the ECO's
+parasitics after a trim (EST-0104). RTL is frozen at commit 9b8bdb1; since
+then only constraints, flow scripts, the bench and the sign-off
+configuration have changed.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, partition | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV; hold at FF | setup +11.357 ps at SS; hold +5.156 ps at FF; SIGNOFF PASS | `r15` |
-| Clock, top | as above | setup +16.6 / +117.5 / +167.2 ps at SS / TT / FF; hold +15.6 / +6.3 / **-2.3** ps func (3 endpoints at FF), **-4.3 / -1.3 / -6.8** ps shift | `r15` feed, sign-off |
-| Flat timing, both levels | as above | setup +9.1 ps at SS func; hold **-2.3 ps** at FF func (3 `u_merge` scan inputs), **-6.8 / -4.3 ps** at FF / SS shift (one synchronizer) | `r15` feed, `scripts/flat_timing.py` |
-| Skew over all flops, from `u_pll/clk_out` | at most 100 ps | 61.7 ps at SS (`r14`: 103.3 ps) | `r15` feed, `scripts/flat_skew.py` |
+| Clock, partition | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV; hold at FF | setup +11.357 ps at SS; hold +5.156 ps at FF; SIGNOFF PASS | `r16` (build of `r15`) |
+| Clock, top | as above | setup +18.1 / +115.9 / +165.7 ps at SS / TT / FF; hold +14.5 / +9.1 / +4.0 ps func, +11.0 / +9.1 / +4.0 ps shift; TNS 0; SIGNOFF PASS | `r16` eco, sign-off |
+| Flat timing, both levels | as above | setup +16.2 ps at SS func; hold +4.0 ps at FF and +14.5 / +11.0 ps at SS, func / shift | `r16` eco, `scripts/flat_timing.py` |
+| Skew over all flops, from `u_pll/clk_out` | at most 100 ps | 57.7 ps at SS, 45.6 ps at FF (`r15`: 61.7 ps at SS) | `r16` eco, `scripts/flat_skew.py` |
 | Save time, 32 KB a core, port always ready | at most 8,500 cycles | 8,402 cycles | bench `workload` |
 | All-core acknowledge to commit | at most 8 cycles | 5 cycles | bench, every run |
-| Cells | about 191,000 | 26,844 per routed partition (x 8), 255,423 standard cells in all | `r15` feed |
+| Cells | about 191,000 | 26,844 per routed partition (x 8), 255,605 standard cells in all | `r16` eco |
 | `WARP_ENTRIES` | 32 to 64, nearest 22,000 cells per agent | 64 (16,948 cells at synthesis) | `agent-w64-gp` |
 | Partition utilization | 52% at the start | 51.9% entering placement | `agent-w64-gp` |
 | Die | outline at RTL freeze, a goal | 496.8 x 292.0 um = 145,066 um2; partition 115.776 x 93.984 um | goals pass, `top-r12` |
 | Channels between partitions | at most 12 um | 10.08 um | `top-r12` |
 | Reserved M6 tracks free | at least 90% | 92.0% (450 of 489) in the routed partition | `agent-r12` |
-| SLVT share | at most 35% of cells | 15.23% of 255,423 cells (both levels); partition 16.15% | `r15` feed |
-| Static IR drop | 1% partition, 2% top, 2% `VDD_PLL` | partition 0.51%; top 1.57%; PLL drop plus bounce 1.46% | `r15` (top variant feed) |
-| Power | | 223.7 mW (partitions 25.5 mW each) | `r15` feed |
-| PLL keep-out clean | no cell, no foreign wire on M1 to M7 | clean; signals on M2 to M7 only | `scripts/check_top_floorplan.py`, `r15` feed |
-| DRC | no class of error beyond a stock block's | 0 violations in the windows that the deck ran | `r15` feed |
-| Slew | Liberty's 320 ps | met at every pin and corner | `r13` eco |
-| Router violations | none | 0 on the partition and the top's routed base; the top's ECO stopped on DRT-1231 in round 1 | `r15` |
-| No unknown control output after reset | none | none in 400 core cycles | `scripts/xcheck.py`, `r15` |
-| Coverage | 90% lines and branches | 97.5% lines, 97.7% branches at the top; passes at both levels | `r13` |
-| Mutants | 26 of 30, 14 of 20 in control | top 26 and 18; partition 26 and 18 | `r13` |
-| Scan | every chain shifts | 36 chains, 58,283 flops, through the top's ports on the routed netlists | `scripts/scan_shift_sim.py`, `r15` feed (20.3 minutes) |
+| SLVT share | at most 35% of cells | 15.22% of 255,605 cells (both levels); partition 16.15% | `r16` eco |
+| Static IR drop | 1% partition, 2% top, 2% `VDD_PLL` | partition 0.51%; top 1.57%; PLL drop plus bounce 1.46% | `r16` eco |
+| Power | | 223.7 mW (partitions 25.5 mW each) | `r16` eco |
+| PLL keep-out clean | no cell, no foreign wire on M1 to M7 | clean; signals on M2 to M7 only | `scripts/check_top_floorplan.py`, `r16` eco |
+| DRC | no class of error beyond a stock block's | 0 violations in the windows that the deck ran | `r16` eco |
+| Slew | Liberty's 320 ps | met at every pin and corner (sign-off's electrical check, 13 of 13 items) | `r16` eco |
+| Router violations | none | 0 on the partition and the top, both ECO rounds included | `r16` |
+| No unknown control output after reset | none | none in 400 core cycles | `scripts/xcheck.py`, `r16` |
+| Coverage | 90% lines and branches | 97.5% lines, 97.7% branches at the top; passes at both levels | `r16` |
+| Mutants | 26 of 30, 14 of 20 in control | top 26 and 18; partition 26 and 18 | `r16` |
+| Scan | every chain shifts | 36 chains, 58,283 flops, through the top's ports on the routed netlists | `scripts/scan_shift_sim.py`, `r16` eco (26.0 minutes) |
 
 ## Building
 
@@ -127,40 +128,28 @@ are one extraction under three names.
 Closed: specification and interface, design review table, Murphi models, RTL
 of both levels (frozen), testbench and reference model, constraints by mode,
 PLL views and their page, the partition to GDS with its ECO, views and its
-own signed-off configuration (SIGNOFF PASS in `r15`, from an empty folder),
-and at the top in `r15`: both levels rebuilt by one `make`, the partition
-H-tree routed as drawn with flat skew of 61.7 ps at SS, flat setup at every
-corner, the flat hold of the partitions' up-link valid, the top's routed
-base with 0 router violations, routing, DRC, LVS, IR and power at sign-off,
-the top's floorplan and keep-out check (signals on M2 to M7 only), slew at
-every pin, the SLVT share, the scan shift, the four-state check, the
-partition budgets with their flat split, the integration notes, the
-hand-off views with resolved SDCs, and the content stamps.
+own signed-off configuration, and at the top in `r16`: the partition H-tree
+routed as drawn with flat skew of 57.7 ps at SS, the routed hold ECO with 0
+router violations, setup and hold at every corner and mode at sign-off and
+in flat timing, routing, DRC, LVS, IR and power at sign-off, the top's
+floorplan and keep-out check (signals on M2 to M7 only), slew at every pin,
+the SLVT share, the scan shift, the four-state check, the partition budgets
+with their flat split, the integration notes, the hand-off views with
+resolved SDCs, and the content stamps. Both levels end in SIGNOFF PASS, and
+`signoff/pending` is empty.
 
-Open, each with its figure in `signoff/pending`:
+Open:
 
-- the top's routed ECO: on `r15` its round 1 placed 148 delay cells (125 in
-  `u_merge`, nearly all on scan inputs), and the detailed router stopped on
-  the scan input of a `u_merge` flop that was not one of them
-  (`[ERROR DRT-1231] ... does not have access point`). The router raises
-  this when a worker holds a pin whose access points all lie outside its
-  box. The ECO's retry routes that cell's nets afresh and runs the router
-  again in the same session, but that run starts from the failed run's
-  routes (15,618 violations after one iteration on a trial, against 441 on
-  `r15`'s first try), and running pin access before the ECO's global route
-  gave the same (commit 3901b78, taken out in fa7f3be). The same error met
-  `r13`'s ECO and trial `top-htree-3`'s (`runs/top_htree_route.rst`,
-  `runs/top_r15.rst`). Keeping the rounds' cells off the `u_merge` flops'
-  pins, or routing each round in a fresh session, are the candidates; neither
-  was tried;
-- hold at the top, for want of that ECO (`r15`, variant feed, sign-off and
-  flat timing agree): -2.3 ps at FF func on three `u_merge` scan inputs fed
-  from another entry's flop, and -4.3 / -1.3 / -6.8 ps at SS / TT / FF in
-  shift on the first stage of the `ack_accept` synchronizer between the
-  test-mode roots (rows `sorotin_cse:slack:hold/...` and `flat_timing`);
-- the top's recorded cell area: 5,931.3 um2 on `r15` against the 6,112.2 of
-  `r14`'s ECO variant in `runs/signoff.csv`, from fewer delay cells; the file
-  is renewed by a `signoff run --record` of the layout that is signed off.
+- `r16`'s stages up to the top's routed base were built by `r15`'s make
+  from an empty `build/`, at commit fa7f3be, whose inputs to those stages
+  equal 2475c6f's by their content stamps; the ECO and everything after it
+  ran at 2475c6f. No make has yet run from an empty `build/` at 2475c6f or
+  later;
+- `signoff run --release` has not been run on `r16`;
+- the routed ECO's route of the whole top costs about 50 minutes a round,
+  where an incremental route that ended clean would cost less; the
+  incremental route (`ECO_REROUTE=changed`) stays in the script, unused,
+  since it never ended clean on this top (`runs/top_r16.rst`).
 
 Weaknesses, listed:
 
@@ -174,8 +163,8 @@ Weaknesses, listed:
   register nearest the mean clock arrival, which sign-off takes among the
   top's own registers. Flat timing took it among both levels' registers
   until commit 84c9576, so its port paths read 8.1 ps better in hold than
-  sign-off's (`r13`'s flat figures in the table are from that version; the
-  ECO of `r13` gave port paths 10 ps more margin for it). Flat timing now
+  sign-off's (`r13`'s flat figures were from that version; the ECO of
+  `r13` gave port paths 10 ps more margin for it). Flat timing now
   leaves the partitions' registers out of that choice; at FF it can still
   take a different register of the top than sign-off when several lie
   equally near the mean;
@@ -189,7 +178,8 @@ Weaknesses, listed:
 - the routed ECO's own timing reads its constraints before any parasitics,
   so it picks the ports' reference register on other arrivals than
   sign-off: on `r15` it read -9.4 ps of setup at SS on `axi_arready` into
-  `u_axi`'s read queue, where sign-off read +16.6 ps. The ECO takes the
+  `u_axi`'s read queue, where sign-off read +16.6 ps, and on `r16`'s final
+  layout -9.0 ps, where sign-off read +18.1 ps. The ECO takes the
   hold needs and each pin's setup slack from flat timing and only a cell's
   cost from its own timing, and the trim judges setup on flat timing;
 - the partition's ECO times its hold with the clock port undriven, where
