@@ -37,3 +37,4 @@ top-htree-3-eco,b15bfb1,sorotin_cse,eco (stopped),+6.0,,-7.1,,,145066,,routed EC
 top-htree-3-eco-pa,3901b78,sorotin_cse,eco (stopped),+6.0,,,,15276,145066,,as top-htree-3-eco with pin access before the incremental global route: 15276 violations after the first iteration of round 1; stopped; reverted in fa7f3be
 r15,fa7f3be,sorotin_cse,signoff (feed),+16.6,0,-6.8,,0,145066,,make signoff NUM_CORES=8 TOP_VARIANT=feed from an empty build (clone moved from aa51a8b to fa7f3be before the stages that read the changed ECO script; ECO stopped on DRT-1231 in round 1): partition SIGNOFF PASS; top SIGNOFF FAIL (slack: hold -2.3 FF func / -4.3 -1.3 -6.8 shift; record cell area pending); flat skew 61.7 ps PASS; flat timing hold -2.3 FF func; scan 20.3 min PASS; 1664 delay cells at global route
 r16,2475c6f,sorotin_cse,signoff eco,+18.1,0,+4.0,0,0,145066,,make signoff NUM_CORES=8 on r15's kept build moved to 2475c6f (only the top ECO and after redone): routed ECO routes the whole top again each round; rounds of 148 and 34 delay cells; 0 router violations both rounds; partition SIGNOFF PASS; top SIGNOFF OPEN on the recorded cell area only (5942.9 vs 6112.2); flat timing PASS (hold +4.0 FF; setup +16.2 SS); flat skew 57.7 ps; scan 26.0 min PASS
+r16-make3,312c8d9,sorotin_cse,signoff eco,+18.1,0,+4.0,0,0,145066,,make signoff NUM_CORES=8 on r16's build with every stage current and runs/signoff.csv renewed from r16 (fc3df8b): MAKE SIGNOFF PASS 18 steps; partition SIGNOFF PASS 30 checks; top SIGNOFF PASS 30 checks; flat timing PASS; flat skew 57.7 ps; scan 26.5 min

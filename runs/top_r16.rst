@@ -187,4 +187,37 @@ it was 478 s against 463 s, so the race was won there by 15 s. Commit
 Third make, at 312c8d9
 ----------------------
 
-THIRD_MAKE
+``make signoff NUM_CORES=8`` at commit 312c8d9, every build stage current
+(``stamps: ... current and dated in order``), ended in MAKE SIGNOFF PASS,
+18 steps (``build/signoff/verdicts.txt``)::
+
+   build-cse_agent        PASS      2 s  make[1]: Nothing to be done for 'agent-eco'.
+   synth-sorotin_cse      PASS      3 s  make[1]: Nothing to be done for 'top-synth'.
+   views-cse_agent        PASS      3 s  make[1]: Nothing to be done for 'agent-views'.
+   build-sorotin_cse      PASS      5 s  make[1]: '.../eco/6_final.gds' is up to date.
+   views-sorotin_cse      PASS      5 s  make[1]: Nothing to be done for 'top-views'.
+   floorplan-cse_agent    PASS     11 s  FLOORPLAN CHECK PASS
+   slvt-cse_agent         PASS      1 s  SLVT_SHARE PASS
+   floorplan-sorotin_cse  PASS     17 s  FLOORPLAN PASS
+   slvt-both-levels       PASS      1 s  SLVT_SHARE PASS
+   skew-cse_agent         PASS    121 s  CLOCK SKEW PASS: at most 40 ps at every corner
+   scan-cse_agent         PASS    131 s  SCAN SHIFT PASS: 4 chains, 6381 flops, pattern of 1852 bits through each, 2.2 min
+   signoff-cse_agent_eco  PASS    769 s  SIGNOFF PASS cse_agent_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   scan-sorotin_cse       PASS   1590 s  SCAN SHIFT PASS: 36 chains, 58283 flops, pattern of 2600 bits through each, 26.5 min
+   four-state             PASS      1 s  XCHECK PASS
+   signoff-sorotin_cse    PASS   1827 s  SIGNOFF PASS sorotin_cse: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   flat-timing            PASS    351 s  FLAT TIMING PASS: sorotin_cse, no negative slack in func shift at slow fast
+   flat-skew              PASS      3 s  FLAT SKEW PASS: sorotin_cse, clk_core skew at most 57.7 ps against 100 ps
+   pll-supply-drop        PASS      0 s  PLL SUPPLY DROP PASS: 1.46% at most 2%
+   MAKE SIGNOFF PASS: 18 steps
+
+The top's record check passed 17 of 17 items against the renewed file. The
+build and its figures are those of the first make; only the sign-off steps
+ran again. ``signoff run signoff/cse_agent_eco.toml --release`` at fc3df8b
+on the same build ended in SIGNOFF PASS (30 checks). The top's release run
+was not made.
+
+Not done: a ``make signoff`` from an empty ``build/`` at 312c8d9 or later.
+Every stage up to the top's routed base comes from ``r15``'s make from an
+empty ``build/`` at fa7f3be, and its inputs are the same at 312c8d9 by the
+content stamps.

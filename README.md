@@ -26,7 +26,8 @@ fc3df8b). `make signoff` at that commit, with every build stage current,
 started both levels' sign-offs together, so that the top's read no
 partition report (levels, power and IR failed); commit 312c8d9 makes the
 top's sign-off wait for the partition's, and `make signoff` at 312c8d9
-ended in MAKE_SIGNOFF_RESULT. `signoff run --release` on the partition
+ended in MAKE SIGNOFF PASS, 18 steps, with the top's record check passing
+against the renewed file. `signoff run --release` on the partition
 ended in SIGNOFF PASS; on the top it was not run.
 
 The top's routed ECO now routes the whole top again in each round from the
@@ -141,10 +142,10 @@ resolved SDCs, and the content stamps. Both levels end in SIGNOFF PASS, and
 Open:
 
 - `r16`'s stages up to the top's routed base were built by `r15`'s make
-  from an empty `build/`, at commit fa7f3be, whose inputs to those stages
-  equal 2475c6f's by their content stamps; the ECO and everything after it
-  ran at 2475c6f. No make has yet run from an empty `build/` at 2475c6f or
-  later;
+  from an empty `build/`, at commit fa7f3be. By their content stamps, those
+  stages' inputs equal 312c8d9's. The ECO and everything after it ran at
+  2475c6f, and the last sign-off steps at 312c8d9. No make has yet run
+  from an empty `build/` at 312c8d9 or later;
 - `signoff run --release` has not been run on `r16`;
 - the routed ECO's route of the whole top costs about 50 minutes a round,
   where an incremental route that ended clean would cost less; the
