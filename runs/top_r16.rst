@@ -214,8 +214,29 @@ Third make, at 312c8d9
 The top's record check passed 17 of 17 items against the renewed file. The
 build and its figures are those of the first make; only the sign-off steps
 ran again. ``signoff run signoff/cse_agent_eco.toml --release`` at fc3df8b
-on the same build ended in SIGNOFF PASS (30 checks). The top's release run
-was not made.
+on the same build ended in SIGNOFF PASS (30 checks).
+
+Release run of the top
+----------------------
+
+``signoff run signoff/sorotin_cse.toml -D variant=eco --release --out
+<own folder>`` at commit 312c8d9 on the same build (its partition report
+that of the third make), run alone, ended in SIGNOFF PASS after 41 minutes
+(signoff 1.6d)::
+
+   PASS  slack        36 of 36 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  ir           3 of 3 items passed
+   PASS  levels       1 of 1 items passed
+   PASS  record       17 of 17 items passed
+   figures: cell_area_um2=5942.9 wire_length_um=7.175e+05 power_mw=223.72 setup_slack_ns=0.018106 hold_slack_ns=0.004045 timed_endpoints=42730 exceptions=14 excepted_endpoints=196
+   SIGNOFF PASS sorotin_cse: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The other 22 checks passed as well; the lines above are an excerpt of the
+run's output.
 
 Not done: a ``make signoff`` from an empty ``build/`` at 312c8d9 or later.
 Every stage up to the top's routed base comes from ``r15``'s make from an

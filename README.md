@@ -27,8 +27,8 @@ started both levels' sign-offs together, so that the top's read no
 partition report (levels, power and IR failed); commit 312c8d9 makes the
 top's sign-off wait for the partition's, and `make signoff` at 312c8d9
 ended in MAKE SIGNOFF PASS, 18 steps, with the top's record check passing
-against the renewed file. `signoff run --release` on the partition
-ended in SIGNOFF PASS; on the top it was not run.
+against the renewed file. `signoff run --release` ended in SIGNOFF PASS
+on the partition (at fc3df8b) and on the top (at 312c8d9, 30 checks).
 
 The top's routed ECO now routes the whole top again in each round from the
 global router's guides, as the base variant is routed (commit 2475c6f,
@@ -146,7 +146,6 @@ Open:
   stages' inputs equal 312c8d9's. The ECO and everything after it ran at
   2475c6f, and the last sign-off steps at 312c8d9. No make has yet run
   from an empty `build/` at 312c8d9 or later;
-- `signoff run --release` has not been run on `r16`;
 - the routed ECO's route of the whole top costs about 50 minutes a round,
   where an incremental route that ended clean would cost less; the
   incremental route (`ECO_REROUTE=changed`) stays in the script, unused,
