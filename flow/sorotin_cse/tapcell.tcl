@@ -107,7 +107,16 @@ proc fix_cells_near { block cells x y half what } {
   }
   set row_index 0
   set cursor ""
-  foreach inst [lsort -dictionary $cells] {
+  # Take the cells in the order of their names. The list holds database
+  # handles, whose text is an address that changes from one run to the next,
+  # so sorting the handles themselves placed the group in another order on
+  # every run.
+  set named {}
+  foreach inst $cells {
+    lappend named [list [$inst getName] $inst]
+  }
+  foreach entry [lsort -dictionary -index 0 $named] {
+    set inst [lindex $entry 1]
     set width [[$inst getMaster] getWidth]
     while { 1 } {
       if { $row_index >= [llength $near_rows] } {
