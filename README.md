@@ -98,6 +98,7 @@ is `SIGNOFF PASS` is signed off. `make model` also needs Debian's `rumur`.
 | `make top-final-check`, `make top-scan-place-sim` | the routed top's floorplan, SLVT and scan checks; the placed top's scan shift |
 | `make views` | both levels' hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode), each read back |
 | `make signoff` | builds both levels to GDS with both ECOs and the views, runs `signoff run` on each level and the project's own checks, side by side where they share no input, and ends with one verdict line a step (`TOP_VARIANT=feed` signs off the top without its ECO) |
+| `scripts/tapcell_repeat.sh [ODB] [HOOK]` | runs the top's tapcell hook twice on the same floorplan database (by default the build's `2_2_floorplan_macro.odb`) and fails if the two runs fix any `u_clock_reset` cell at another site |
 | `scripts/layout_image.py GDS PNG` | the README's layout picture, signal metals only, through KLayout's Python module (`$PYTHON_EXE`) |
 | `make stamps-status`, `make stamps-adopt LEVEL=...` | each stage's state against its stamp; stamping a build made without stamps, which the script reports as trusted |
 
