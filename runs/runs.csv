@@ -38,3 +38,4 @@ top-htree-3-eco-pa,3901b78,sorotin_cse,eco (stopped),+6.0,,,,15276,145066,,as to
 r15,fa7f3be,sorotin_cse,signoff (feed),+16.6,0,-6.8,,0,145066,,make signoff NUM_CORES=8 TOP_VARIANT=feed from an empty build (clone moved from aa51a8b to fa7f3be before the stages that read the changed ECO script; ECO stopped on DRT-1231 in round 1): partition SIGNOFF PASS; top SIGNOFF FAIL (slack: hold -2.3 FF func / -4.3 -1.3 -6.8 shift; record cell area pending); flat skew 61.7 ps PASS; flat timing hold -2.3 FF func; scan 20.3 min PASS; 1664 delay cells at global route
 r16,2475c6f,sorotin_cse,signoff eco,+18.1,0,+4.0,0,0,145066,,make signoff NUM_CORES=8 on r15's kept build moved to 2475c6f (only the top ECO and after redone): routed ECO routes the whole top again each round; rounds of 148 and 34 delay cells; 0 router violations both rounds; partition SIGNOFF PASS; top SIGNOFF OPEN on the recorded cell area only (5942.9 vs 6112.2); flat timing PASS (hold +4.0 FF; setup +16.2 SS); flat skew 57.7 ps; scan 26.0 min PASS
 r16-make3,312c8d9,sorotin_cse,signoff eco,+18.1,0,+4.0,0,0,145066,,make signoff NUM_CORES=8 on r16's build with every stage current and runs/signoff.csv renewed from r16 (fc3df8b): MAKE SIGNOFF PASS 18 steps; partition SIGNOFF PASS 30 checks; top SIGNOFF PASS 30 checks; flat timing PASS; flat skew 57.7 ps; scan 26.5 min
+r17,7edcbed,sorotin_cse,eco route (stopped),+12.7,0,+4.8,0,1,145066,,make signoff NUM_CORES=8 from an empty build: partition byte for byte as r15 and SIGNOFF PASS 30 checks; top left r15's path at the tapcell hook (cells fixed in database-handle order); 2489 delay cells at global route; base route and ECO rounds 1 and 2 each ended with 1 M3 spacing violation beside the PLL keep-out (u_merge/_00255_); ECO 758 + 68 cells; flat timing after round 2 (ECO read) hold +4.8 FF setup +12.7 SS; top floorplan and SLVT 15.17% PASS; stopped during the top sign-off (no top verdict)

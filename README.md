@@ -30,6 +30,23 @@ ended in MAKE SIGNOFF PASS, 18 steps, with the top's record check passing
 against the renewed file. `signoff run --release` ended in SIGNOFF PASS
 on the partition (at fc3df8b) and on the top (at 312c8d9, 30 checks).
 
+Run `r17` (`runs/top_r17.rst`) is the first `make signoff NUM_CORES=8`
+from an empty `build/` at a commit after these changes (7edcbed). Its
+partition came out byte for byte as `r15`'s and signed off again
+(SIGNOFF PASS, 30 checks). Its top did not reproduce `r15`'s layout: the
+top's tapcell hook fixed the reset synchronizer's cells in an order taken
+from database handles, which change from run to run. From there on the
+top's build took another path. Its base route and both ECO rounds ended
+with one router violation beside the PLL's keep-out (listed twice after
+round 2), where an M3
+wire ends closer to the keep-out's routing blockage than the layer's
+spacing. The top's sign-off gave no verdict: the make was stopped while
+it ran. Commit efdd5f7 fixes the hook's order
+(`scripts/tapcell_repeat.sh` fails on the old hook and passes on the new
+one), so the top's floorplan at HEAD differs from `r16`'s and `r17`'s and
+has not been built. No layout has yet been built from an empty `build/`
+at one commit and signed off at both levels.
+
 The top's routed ECO now routes the whole top again in each round from the
 global router's guides, as the base variant is routed (commit 2475c6f,
 `runs/top_r16.rst`): the incremental detailed route had stopped on DRT-1231
@@ -142,17 +159,37 @@ resolved SDCs, and the content stamps. Both levels end in SIGNOFF PASS, and
 
 Open:
 
-- `r16`'s stages up to the top's routed base were built by `r15`'s make
-  from an empty `build/`, at commit fa7f3be. By their content stamps, those
-  stages' inputs equal 312c8d9's. The ECO and everything after it ran at
-  2475c6f, and the last sign-off steps at 312c8d9. No make has yet run
-  from an empty `build/` at 312c8d9 or later;
+- a build from an empty `build/` at one commit, signed off at both
+  levels. `r16`'s stages up to the top's routed base were built by `r15`'s
+  make from an empty `build/`, at commit fa7f3be; by their content stamps,
+  those stages' inputs equal 312c8d9's. The ECO and everything after it ran
+  at 2475c6f, and the last sign-off steps at 312c8d9. `r17`, from an empty
+  `build/` at 7edcbed, gave another top layout (below), whose route kept
+  a router violation, and was stopped before the top's sign-off ended
+  (`runs/top_r17.rst`);
+- router violations beside the PLL's keep-out: on `r17`, one M3
+  metal-spacing violation after the base route and ECO round 1, and two
+  after round 2, between a net of a cell in the first row north of the
+  keep-out and the keep-out's routing blockage on M1 to M7. The rows start
+  0.344 um from the blockage. `r15` and `r16` routed clean there, and
+  `r13` had violations of this kind. The blockage is no drawn metal, but the
+  router and sign-off's routing check count it. Neither a minimum spacing of
+  0 on the blockages (the router's checker does not take it) nor any other
+  fix has been tried in a route;
+- the top's floorplan at HEAD (the tapcell hook's fixed order, commit
+  efdd5f7) has not been built;
 - the routed ECO's route of the whole top costs about 50 minutes a round,
   where an incremental route that ended clean would cost less; the
   incremental route (`ECO_REROUTE=changed`) stays in the script, unused,
   since it never ended clean on this top (`runs/top_r16.rst`).
 
 Weaknesses, listed:
+
+- a rebuild of the top from one commit did not give the same layout up to
+  commit efdd5f7 (the tapcell hook's order, above). No other stage of
+  either level has been seen to vary from run to run: the partition's
+  build came out byte for byte the same on `r15` and `r17`. The top's later
+  stages have not been compared over two runs from the same floorplan;
 
 - capture cycles in test mode are not timed;
 - the constraints' exceptions from `u_pll/lock` name a pin that OpenSTA does
