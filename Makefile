@@ -5,6 +5,11 @@ FLOW_HOME    ?= /opt/orfs/flow
 PROJECT      := $(CURDIR)
 BUILD        := $(PROJECT)/build
 NUM_CORES    ?= 6
+# Thread count of each level's flow calls; both follow NUM_CORES unless given.
+# The partition's signed-off layout came from 8 threads; its flow repeats byte
+# for byte at the same count (runs r15 and r17).
+AGENT_CORES  ?= $(NUM_CORES)
+TOP_CORES    ?= $(NUM_CORES)
 PYTHON       ?= python3
 SUBMAKE      := $(MAKE) --no-print-directory
 export TMPDIR ?= /tmp
@@ -29,9 +34,9 @@ AGENT_VIEWS_DONE := $(AGENT_WORK)/views/cse_agent_views.txt
 TOP_VIEWS_DONE   := $(TOP_WORK)/views/sorotin_cse_views.txt
 
 ORFS_AGENT   = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-               DESIGN_CONFIG=$(PROJECT)/flow/cse_agent/config.mk WORK_HOME=$(AGENT_WORK) NUM_CORES=$(NUM_CORES)
+               DESIGN_CONFIG=$(PROJECT)/flow/cse_agent/config.mk WORK_HOME=$(AGENT_WORK) NUM_CORES=$(AGENT_CORES)
 ORFS_TOP     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-               DESIGN_CONFIG=$(PROJECT)/flow/sorotin_cse/config.mk WORK_HOME=$(TOP_WORK) NUM_CORES=$(NUM_CORES)
+               DESIGN_CONFIG=$(PROJECT)/flow/sorotin_cse/config.mk WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_CORES)
 
 # Stage stamps
 # Every flow call goes through scripts/stage_stamps.py. It compares a hash of
@@ -42,6 +47,7 @@ ORFS_TOP     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 make_flags := $(firstword -$(MAKEFLAGS))
 STAMP_MODE := $(if $(findstring q,$(make_flags)),--question,$(if $(findstring n,$(make_flags)),--dry-run))
 STAMPS     := $(PYTHON) scripts/stage_stamps.py --cores $(NUM_CORES) \
+              --agent-cores $(AGENT_CORES) --top-cores $(TOP_CORES) \
               --agent-variant $(AGENT_VARIANT) --top-variant $(TOP_VARIANT)
 STAMP_RUN  := $(STAMPS) run $(STAMP_MODE)
 
@@ -94,7 +100,7 @@ $(AGENT_ECO_RES)/6_final.gds: $(AGENT_RES)/6_final.gds
 agent-views: $(AGENT_VIEWS_DONE)
 
 $(AGENT_VIEWS_DONE): $(AGENT_FINAL)/6_final.gds
-	+$(STAMP_RUN) cse_agent $@ -- env AGENT_VARIANT=$(AGENT_VARIANT) NUM_CORES=$(NUM_CORES) bash scripts/write_views.sh cse_agent
+	+$(STAMP_RUN) cse_agent $@ -- env AGENT_VARIANT=$(AGENT_VARIANT) NUM_CORES=$(AGENT_CORES) bash scripts/write_views.sh cse_agent
 
 # Top through global placement, and to GDS on the partition's views
 # Synthesis keeps the partition a black box, so it runs before the views exist.
@@ -141,7 +147,7 @@ $(TOP_ECO_RES)/6_final.gds: $(TOP_RES)/6_final.gds $(AGENT_FINAL)/6_final.gds
 top-views: $(TOP_VIEWS_DONE)
 
 $(TOP_VIEWS_DONE): $(TOP_FINAL)/6_final.gds $(AGENT_VIEWS_DONE)
-	+$(STAMP_RUN) sorotin_cse $@ -- env TOP_VARIANT=$(TOP_VARIANT) NUM_CORES=$(NUM_CORES) bash scripts/write_views.sh sorotin_cse
+	+$(STAMP_RUN) sorotin_cse $@ -- env TOP_VARIANT=$(TOP_VARIANT) NUM_CORES=$(TOP_CORES) bash scripts/write_views.sh sorotin_cse
 
 views: agent-views top-views
 
@@ -207,7 +213,8 @@ ci:
 # input run side by side: the top's synthesis (its partitions are black boxes)
 # beside the partition's build, the partition's sign-off and checks beside the
 # top's build, and the top's sign-off (with the checks that read its folder)
-# beside the top's other checks. Each flow call keeps NUM_CORES threads.
+# beside the top's other checks. Each flow call keeps its level's thread count
+# (AGENT_CORES, TOP_CORES).
 # The top's sign-off starts only once the partition's has ended: its levels,
 # power and IR checks read the partition's report.json, which a partition
 # sign-off removes when it starts (on r16's second make, with every build

@@ -191,6 +191,9 @@ class Level:
         self.spec = LEVELS[name]
         self.options = options
         self.hasher = hasher
+        # Each level's flow may keep a thread count of its own
+        level_cores = options.agent_cores if name == "cse_agent" else options.top_cores
+        self.cores = level_cores or options.cores
         self.config = ROOT / "flow" / name / "config.mk"
         self.work = BUILD / name
         self.stamp_file = self.work / "stage_stamps.json"
@@ -205,7 +208,7 @@ class Level:
         for hook in sorted((ROOT / "flow" / self.name).glob("*.tcl")):
             names |= set(re.findall(r"env\((\w+)\)", hook.read_text(errors="replace")))
         command = ["make", "--no-print-directory", "-s", "-f", str(FLOW_HOME / "Makefile"),
-                   f"DESIGN_CONFIG={self.config}", f"WORK_HOME={self.work}", f"NUM_CORES={self.options.cores}"]
+                   f"DESIGN_CONFIG={self.config}", f"WORK_HOME={self.work}", f"NUM_CORES={self.cores}"]
         command += [f"print-{name}" for name in sorted(names)]
         environment = {key: value for key, value in os.environ.items()
                        if key not in ("MAKEFLAGS", "MFLAGS", "MAKELEVEL", "MAKEOVERRIDES")}
@@ -344,7 +347,7 @@ class Level:
 
     def stage_inputs(self, stage, parent_hash, environment):
         inputs = {"after": parent_hash or "", "tools": environment["tools"], "kit": environment["kit"],
-                  "var:NUM_CORES": str(self.options.cores)}
+                  "var:NUM_CORES": str(self.cores)}
         files = [str(self.config)]
         names = list(COMMON_VARIABLES)
         if stage["kind"] == "orfs":
@@ -664,6 +667,8 @@ def status(options):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--cores", default="6", help="NUM_CORES of the flow")
+    parser.add_argument("--agent-cores", default=None, help="NUM_CORES of the partition's flow (default --cores)")
+    parser.add_argument("--top-cores", default=None, help="NUM_CORES of the top's flow (default --cores)")
     parser.add_argument("--agent-variant", default="eco")
     parser.add_argument("--top-variant", default="feed")
     commands = parser.add_subparsers(dest="action", required=True)

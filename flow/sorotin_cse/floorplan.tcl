@@ -152,15 +152,121 @@ set corridor_ly [expr { $corridor_ly - [to_dbu 1] }]
 set corridor_uy [expr { $corridor_uy + [to_dbu 1] }]
 puts "PLL corridor: [to_um $corridor_ly] to [to_um $corridor_uy] um, east side"
 
+# Place the obstructions' outer edges against the routing tracks
+# A track just far enough from an obstruction for its own wire can still be too
+# close for the landing pad of a via on it, which reaches further across the
+# edge on the layer above or below. On run r17 the router put an M2 wire on
+# the track 29 nm north of the keep-out's edge (an M2 wire needs 27) and
+# dropped to it through a VIA23, whose M3 pad then stood 15 nm from the M3
+# obstruction (18 needed); the base route and both ECO rounds ended on that
+# one spacing violation. Each outer edge moves outward, by the fewest dbu,
+# until no track of the layers that run along it lies in such a band: the
+# band starts where the track's wire clears the edge and ends where every
+# via's pad on a neighbouring layer clears it too. The placement blockage
+# stays at 10 um; the obstructions only grow.
+proc keepout_bands { axis } {
+  set tech [ord::get_db_tech]
+  set block [ord::get_db_block]
+  # Layers whose wires run along an edge across the given axis
+  set along [expr { $axis == "y" ? "HORIZONTAL" : "VERTICAL" }]
+  set bands {}
+  foreach name {M2 M3 M4 M5 M6 M7} {
+    set layer [$tech findLayer $name]
+    if { [$layer getDirection] != $along } {
+      continue
+    }
+    set grid [$block findTrackGrid $layer]
+    if { $grid == "NULL" } {
+      utl::error FLW 915 "No track grid on $name for the keep-out's edges"
+    }
+    set tracks [expr { $axis == "y" ? [$grid getGridY] : [$grid getGridX] }]
+    set clear [expr { [$layer getWidth] / 2 + [$layer getSpacing] }]
+    set reach $clear
+    # Pads of vias on this layer's tracks, on the layers below and above
+    foreach via [$tech getVias] {
+      set layers {}
+      foreach box [$via getBoxes] {
+        lappend layers [[$box getTechLayer] getName]
+      }
+      if { [lsearch $layers $name] < 0 } {
+        continue
+      }
+      foreach box [$via getBoxes] {
+        set other [$box getTechLayer]
+        if { [$other getType] != "ROUTING" || [$other getName] == $name } {
+          continue
+        }
+        if { [lsearch {M1 M2 M3 M4 M5 M6 M7} [$other getName]] < 0 } {
+          continue
+        }
+        set half [expr { $axis == "y" ? max(-[$box yMin], [$box yMax]) : max(-[$box xMin], [$box xMax]) }]
+        set reach [expr { max($reach, $half + [$other getSpacing]) }]
+      }
+    }
+    lappend bands [list $name $tracks $clear $reach]
+  }
+  return $bands
+}
+
+# Return the edge moved outward (direction +1 or -1) until each track beyond it
+# on those layers either can't carry a wire there or clears every via's pad.
+proc keepout_edge { value direction bands } {
+  for { set shift 0 } { $shift <= 400 } { incr shift } {
+    set edge [expr { $value + $direction * $shift }]
+    set ok 1
+    foreach band $bands {
+      lassign $band name tracks clear reach
+      # Tracks beyond the edge, nearest first, until they clear every pad
+      if { $direction > 0 } {
+        set index [expr { [lsearch -integer -sorted -bisect $tracks [expr { $edge - 1 }]] + 1 }]
+      } else {
+        set index [lsearch -integer -sorted -bisect $tracks $edge]
+      }
+      while { $index >= 0 && $index < [llength $tracks] } {
+        set distance [expr { $direction * ([lindex $tracks $index] - $edge) }]
+        if { $distance >= $reach } {
+          break
+        }
+        if { $distance >= $clear } {
+          set ok 0
+          break
+        }
+        incr index $direction
+      }
+      if { !$ok } {
+        break
+      }
+    }
+    if { $ok } {
+      return $edge
+    }
+  }
+  utl::error FLW 916 "No edge within 400 dbu of $value clears the tracks' via pads"
+}
+
+set bands_x [keepout_bands x]
+set bands_y [keepout_bands y]
+foreach band [concat $bands_x $bands_y] {
+  lassign $band name - clear reach
+  puts "Keep-out edge band on $name tracks: $clear to $reach dbu from the edge"
+}
+set ob_lx [keepout_edge $ko_lx -1 $bands_x]
+set ob_ux [keepout_edge $ko_ux 1 $bands_x]
+set ob_ly [keepout_edge $ko_ly -1 $bands_y]
+set ob_uy [keepout_edge $ko_uy 1 $bands_y]
+puts [format "Keep-out obstructions (%.3f %.3f) (%.3f %.3f), edges moved out by %d %d %d %d dbu" \
+  [to_um $ob_lx] [to_um $ob_ly] [to_um $ob_ux] [to_um $ob_uy] \
+  [expr { $ko_lx - $ob_lx }] [expr { $ko_ly - $ob_ly }] [expr { $ob_ux - $ko_ux }] [expr { $ob_uy - $ko_uy }]]
+
 # Keep other wires out of the keep-out on M1 to M7
 set pll_ux [expr { $pll_x + $pll_w }]
 set pll_uy [expr { $pll_y + $pll_h }]
 set keepout_boxes [list \
-  [list $ko_lx $ko_ly $ko_ux $pll_y] \
-  [list $ko_lx $pll_uy $ko_ux $ko_uy] \
-  [list $ko_lx $pll_y $pll_x $pll_uy] \
-  [list $pll_ux $pll_y $ko_ux $corridor_ly] \
-  [list $pll_ux $corridor_uy $ko_ux $pll_uy]]
+  [list $ob_lx $ob_ly $ob_ux $pll_y] \
+  [list $ob_lx $pll_uy $ob_ux $ob_uy] \
+  [list $ob_lx $pll_y $pll_x $pll_uy] \
+  [list $pll_ux $pll_y $ob_ux $corridor_ly] \
+  [list $pll_ux $corridor_uy $ob_ux $pll_uy]]
 foreach name {M1 M2 M3 M4 M5 M6 M7} {
   set layer [$tech findLayer $name]
   foreach box $keepout_boxes {
@@ -173,7 +279,7 @@ foreach name {M1 M2 M3 M4 M5 M6 M7} {
 # the router ran five broadcast nets up to 0.6 um into the corridor's mouth
 # on M2 to M4 (top-r8). With M4 alone, a wire there can only be a dead end.
 foreach name {M1 M2 M3 M5 M6 M7} {
-  odb::dbObstruction_create $block [$tech findLayer $name] $pll_ux $corridor_ly $ko_ux $corridor_uy
+  odb::dbObstruction_create $block [$tech findLayer $name] $pll_ux $corridor_ly $ob_ux $corridor_uy
 }
 
 # Guide the top logic along the spine
