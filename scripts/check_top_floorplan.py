@@ -188,6 +188,54 @@ else:
                 fail("keep-out", f"{layer} is open outside the east corridor at {open_points} points")
         note(f"obstructions on {KEEPOUT_LAYERS[0]} to {KEEPOUT_LAYERS[-1]} leave one corridor east of the PLL")
 
+        # The obstructions' outer edges keep clear of the tracks beside them
+        # A track beyond an edge either lies too close for a wire of its own
+        # layer, or far enough that the pads of vias on it, on the layers
+        # below and above, clear the obstruction too (run r17's M3 spacing
+        # violation came from a VIA23 on an M2 track 29 nm from the edge).
+        tech = db.getTech()
+        routing = ["M2", "M3", "M4", "M5", "M6", "M7"]
+        edge_layers = {"y": [], "x": []}
+        for name in routing:
+            layer = tech.findLayer(name)
+            axis = "y" if layer.getDirection() == "HORIZONTAL" else "x"
+            grid = block.findTrackGrid(layer)
+            if grid is None:
+                fail("keep-out edges", f"no track grid on {name}")
+                continue
+            tracks = sorted(grid.getGridY() if axis == "y" else grid.getGridX())
+            clear = layer.getWidth() // 2 + layer.getSpacing()
+            reach = clear
+            for via in tech.getVias():
+                boxes = list(via.getBoxes())
+                names = [b.getTechLayer().getName() for b in boxes if b.getTechLayer()]
+                if name not in names:
+                    continue
+                for b in boxes:
+                    other = b.getTechLayer()
+                    if other is None or other.getName() == name or other.getName() not in KEEPOUT_LAYERS:
+                        continue
+                    half = max(-b.yMin(), b.yMax()) if axis == "y" else max(-b.xMin(), b.xMax())
+                    reach = max(reach, half + other.getSpacing())
+            edge_layers[axis].append((name, tracks, clear, reach))
+        near = (region[0] - UNITS, region[1] - UNITS, region[2] + UNITS, region[3] + UNITS)
+        for layer in KEEPOUT_LAYERS[1:]:
+            covers = [rect(o.getBBox()) for o in block.getObstructions()
+                      if o.getBBox().getTechLayer().getName() == layer and overlaps(rect(o.getBBox()), near)]
+            if not covers:
+                fail("keep-out edges", f"no obstruction on {layer}")
+                continue
+            outer = (min(c[0] for c in covers), min(c[1] for c in covers), max(c[2] for c in covers), max(c[3] for c in covers))
+            for edge, axis, direction in ((outer[0], "x", -1), (outer[1], "y", -1), (outer[2], "x", 1), (outer[3], "y", 1)):
+                for name, tracks, clear, reach in edge_layers[axis]:
+                    for track in tracks:
+                        distance = direction * (track - edge)
+                        if clear <= distance < reach:
+                            fail("keep-out edges", f"{layer} obstruction edge at {axis} = {um(edge):.3f} um leaves the {name} "
+                                 f"track at {um(track):.3f} um {distance} dbu away, where a via pad reaches within spacing "
+                                 f"(band {clear} to {reach} dbu)")
+        note("the obstructions' outer edges leave no track at a distance where a wire fits but a via pad does not")
+
         # No other net's metal on M1 to M7, and no foreign strap over the PLL on M8 and M9
         for net in block.getNets():
             name = net.getName()
