@@ -154,6 +154,58 @@ if {$max_rounds > 0} {
   }
 }
 
+# Registers on a branch of the clock tree
+# The tree builder can leave a register on a net of its tree that also feeds
+# leaf buffers. Such a net runs some 50 um to its buffers, and at its far end
+# the register's clock pin gets a slow edge: on run r18, u_axi/skid_last and
+# data[66] of u_merge's entries 2, 3 and 8 read 68 to 88.5 ps of slew at TT,
+# where sign-off allows 60 on a clock pin (its clocks check), while every
+# register on a leaf net read 34 ps at most. Each register on a net that
+# feeds two or more buffers, inverters or partitions gets a buffer of its own
+# beside its clock pin, as its siblings have behind their leaf buffers: the
+# buffer restores the edge, and the register's latency comes near theirs.
+# The cells join round 1, so that its legalization and route take them and
+# the rounds' flat timing judges them.
+proc buffer_branch_registers {block} {
+  set cell BUFx4_ASAP7_75t_L
+  set loads {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] != "CLOCK"} {
+      continue
+    }
+    set registers {}
+    set branches 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[$master isSequential] && [[$iterm getMTerm] getSigType] == "CLOCK"} {
+        lappend registers "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      } elseif {[$master isBlock] || [regexp {^(BUF|CKINV|INV)} [$master getName]]} {
+        incr branches
+      }
+    }
+    if {$branches >= 2} {
+      lappend loads {*}$registers
+    }
+  }
+  set count 0
+  foreach name $loads {
+    set pin [get_pins $name]
+    if {[llength $pin] != 1} {
+      utl::error FLW 990 "found [llength $pin] pins named $name"
+    }
+    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+    set buffer clk_branch_buf_$count
+    insert_buffer -buffer_cell $cell -load_pins $pin -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name $buffer -net_name ${buffer}_net
+    puts "ECO: clock pin $name on a branch net of the tree, buffered by $buffer ($cell)"
+    incr count
+  }
+  return $count
+}
+
 # Repair rounds
 # Rerouting moves some untouched neighbours, so each round is judged on its own
 # extracted layout.
@@ -166,9 +218,16 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-M8
   global_route -start_incremental
 
+  # Buffer the registers on branch nets of the clock tree, in round 1
+  set branch_buffers 0
+  if {$round == 1} {
+    set branch_buffers [buffer_branch_registers $block]
+    puts "ECO: round $round, $branch_buffers registers on branch nets of the clock tree buffered"
+  }
+
   # Give each pin a delay cell within its flat setup slack
   set pins [::flat_hold::add_cells round$round $flat_paths $netlist $spef $::env(REPORTS_DIR)/6_eco_hold_$round.tsv]
-  if {$pins == 0} {
+  if {$pins == 0 && $branch_buffers == 0} {
     global_route -end_incremental -allow_congestion
     break
   }
