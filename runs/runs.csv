@@ -39,3 +39,4 @@ r15,fa7f3be,sorotin_cse,signoff (feed),+16.6,0,-6.8,,0,145066,,make signoff NUM_
 r16,2475c6f,sorotin_cse,signoff eco,+18.1,0,+4.0,0,0,145066,,make signoff NUM_CORES=8 on r15's kept build moved to 2475c6f (only the top ECO and after redone): routed ECO routes the whole top again each round; rounds of 148 and 34 delay cells; 0 router violations both rounds; partition SIGNOFF PASS; top SIGNOFF OPEN on the recorded cell area only (5942.9 vs 6112.2); flat timing PASS (hold +4.0 FF; setup +16.2 SS); flat skew 57.7 ps; scan 26.0 min PASS
 r16-make3,312c8d9,sorotin_cse,signoff eco,+18.1,0,+4.0,0,0,145066,,make signoff NUM_CORES=8 on r16's build with every stage current and runs/signoff.csv renewed from r16 (fc3df8b): MAKE SIGNOFF PASS 18 steps; partition SIGNOFF PASS 30 checks; top SIGNOFF PASS 30 checks; flat timing PASS; flat skew 57.7 ps; scan 26.5 min
 r17,7edcbed,sorotin_cse,eco route (stopped),+12.7,0,+4.8,0,1,145066,,make signoff NUM_CORES=8 from an empty build: partition byte for byte as r15 and SIGNOFF PASS 30 checks; top left r15's path at the tapcell hook (cells fixed in database-handle order); 2489 delay cells at global route; base route and ECO rounds 1 and 2 each ended with 1 M3 spacing violation beside the PLL keep-out (u_merge/_00255_); ECO 758 + 68 cells; flat timing after round 2 (ECO read) hold +4.8 FF setup +12.7 SS; top floorplan and SLVT 15.17% PASS; stopped during the top sign-off (no top verdict)
+r18,82c6fd7,sorotin_cse,signoff eco,+11.0,0,+4.6,0,0,145066,,make signoff NUM_CORES=8 AGENT_CORES=8 TOP_CORES=13 from an empty build: partition byte for byte as r15/r17 and SIGNOFF PASS 30 checks; top keep-out obstruction edges off the via-pad bands; base route and both ECO rounds 0 router violations; ECO 134 + 38 cells in 82.6 min; top SIGNOFF FAIL on clocks only (clock-pin slew 88.5 ps at TT on 4 registers hung on branch nets of gated trees; limit 60); flat timing PASS (setup +11.0 SS; hold +5.3/+4.6 FF); flat skew 67.8 ps; scan 13.3 min PASS; MAKE SIGNOFF FAIL 1 of 18 steps; 4 h 28 min

@@ -30,22 +30,26 @@ ended in MAKE SIGNOFF PASS, 18 steps, with the top's record check passing
 against the renewed file. `signoff run --release` ended in SIGNOFF PASS
 on the partition (at fc3df8b) and on the top (at 312c8d9, 30 checks).
 
-Run `r17` (`runs/top_r17.rst`) is the first `make signoff NUM_CORES=8`
-from an empty `build/` at a commit after these changes (7edcbed). Its
-partition came out byte for byte as `r15`'s and signed off again
-(SIGNOFF PASS, 30 checks). Its top did not reproduce `r15`'s layout: the
-top's tapcell hook fixed the reset synchronizer's cells in an order taken
-from database handles, which change from run to run. From there on the
-top's build took another path. Its base route and both ECO rounds ended
-with one router violation beside the PLL's keep-out (listed twice after
-round 2), where an M3
-wire ends closer to the keep-out's routing blockage than the layer's
-spacing. The top's sign-off gave no verdict: the make was stopped while
-it ran. Commit efdd5f7 fixes the hook's order
-(`scripts/tapcell_repeat.sh` fails on the old hook and passes on the new
-one), so the top's floorplan at HEAD differs from `r16`'s and `r17`'s and
-has not been built. No layout has yet been built from an empty `build/`
-at one commit and signed off at both levels.
+Run `r17` (`runs/top_r17.rst`), the first `make signoff` from an empty
+`build/` (at 7edcbed), rebuilt the partition byte for byte, but its top
+left `r15`'s layout at the tapcell hook, which fixed cells in an order
+taken from database handles, and its routes kept one M3 spacing violation
+beside the PLL keep-out. Run `r18` (`runs/top_r18.rst`) is `make signoff
+NUM_CORES=8 AGENT_CORES=8 TOP_CORES=13` from an empty `build/` at commit
+82c6fd7, which fixes both (the hook's name order, efdd5f7; the keep-out's
+obstruction edges moved off the tracks whose via pads would break
+spacing, 82c6fd7) and gives the top's flow 13 threads. It took 4 hours
+28 minutes. The partition came out byte for byte as on `r15` and `r17`
+and signed off (SIGNOFF PASS, 30 checks). The top routed to 0 router
+violations in its base and both ECO rounds, and every own check passed
+(flat timing setup +11.0 ps at SS, hold +4.6 ps at FF; flat skew 67.8 ps
+at SS), but its sign-off ended in SIGNOFF FAIL on one check, clocks: four
+registers that the tree builder hung on branch nets of gated clock trees
+read 68 to 88.5 ps of clock-pin slew at TT, against 60. Commit 6566db6
+buffers every register on such a net in the top's ECO; run `r19` redoes
+the top's ECO and all after it on `r18`'s kept build at that commit.
+The make's one failed step means that no layout built from an empty
+`build/` at one commit is yet signed off at both levels.
 
 The top's routed ECO now routes the whole top again in each round from the
 global router's guides, as the base variant is routed (commit 2475c6f,
@@ -114,7 +118,7 @@ is `SIGNOFF PASS` is signed off. `make model` also needs Debian's `rumur`.
 | `make top-route`, `make top-feed`, `make top-eco`, `make top-views` | the top to GDS on the partition's views, the routed base with the grid feed, the routed hold ECO from flat timing (with the grid feed), and the top's hand-off views |
 | `make top-final-check`, `make top-scan-place-sim` | the routed top's floorplan, SLVT and scan checks; the placed top's scan shift |
 | `make views` | both levels' hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode), each read back |
-| `make signoff` | builds both levels to GDS with both ECOs and the views, runs `signoff run` on each level and the project's own checks, side by side where they share no input, and ends with one verdict line a step (`TOP_VARIANT=feed` signs off the top without its ECO) |
+| `make signoff` | builds both levels to GDS with both ECOs and the views, runs `signoff run` on each level and the project's own checks, side by side where they share no input, and ends with one verdict line a step (`TOP_VARIANT=feed` signs off the top without its ECO; `AGENT_CORES` and `TOP_CORES` set each level's thread count, by default `NUM_CORES`; the runs since `r18` use 8 and 13) |
 | `scripts/tapcell_repeat.sh [ODB] [HOOK]` | runs the top's tapcell hook twice on the same floorplan database (by default the build's `2_2_floorplan_macro.odb`) and fails if the two runs fix any `u_clock_reset` cell at another site |
 | `scripts/layout_image.py GDS PNG` | the README's layout picture, signal metals only, through KLayout's Python module (`$PYTHON_EXE`) |
 | `make stamps-status`, `make stamps-adopt LEVEL=...` | each stage's state against its stamp; stamping a build made without stamps, which the script reports as trusted |
@@ -160,36 +164,29 @@ resolved SDCs, and the content stamps. Both levels end in SIGNOFF PASS, and
 Open:
 
 - a build from an empty `build/` at one commit, signed off at both
-  levels. `r16`'s stages up to the top's routed base were built by `r15`'s
-  make from an empty `build/`, at commit fa7f3be; by their content stamps,
-  those stages' inputs equal 312c8d9's. The ECO and everything after it ran
-  at 2475c6f, and the last sign-off steps at 312c8d9. `r17`, from an empty
-  `build/` at 7edcbed, gave another top layout (below), whose route kept
-  a router violation, and was stopped before the top's sign-off ended
-  (`runs/top_r17.rst`);
-- router violations beside the PLL's keep-out: on `r17`, one M3
-  metal-spacing violation after the base route and ECO round 1, and two
-  after round 2, between a net of a cell in the first row north of the
-  keep-out and the keep-out's routing blockage on M1 to M7. The rows start
-  0.344 um from the blockage. `r15` and `r16` routed clean there, and
-  `r13` had violations of this kind. The blockage is no drawn metal, but the
-  router and sign-off's routing check count it. Neither a minimum spacing of
-  0 on the blockages (the router's checker does not take it) nor any other
-  fix has been tried in a route;
-- the top's floorplan at HEAD (the tapcell hook's fixed order, commit
-  efdd5f7) has not been built;
-- the routed ECO's route of the whole top costs about 50 minutes a round,
-  where an incremental route that ended clean would cost less; the
-  incremental route (`ECO_REROUTE=changed`) stays in the script, unused,
-  since it never ended clean on this top (`runs/top_r16.rst`).
+  levels. `r18`, from an empty `build/` at 82c6fd7, failed only the top's
+  clock-pin slew (above, `runs/top_r18.rst`); the fix (6566db6) has not
+  yet been signed off. The signed-off layout is still `r16`'s, whose
+  stages came from `r15`'s make at fa7f3be, an ECO at 2475c6f and sign-off
+  steps at 312c8d9;
+- the routed ECO's route of the whole top costs about 30 minutes a round at
+  13 threads (`r18`), where an incremental route that ended clean would
+  cost less; the incremental route (`ECO_REROUTE=changed`) stays in the
+  script, unused, since it never ended clean on this top
+  (`runs/top_r16.rst`).
 
 Weaknesses, listed:
 
 - a rebuild of the top from one commit did not give the same layout up to
-  commit efdd5f7 (the tapcell hook's order, above). No other stage of
-  either level has been seen to vary from run to run: the partition's
-  build came out byte for byte the same on `r15` and `r17`. The top's later
-  stages have not been compared over two runs from the same floorplan;
+  commit efdd5f7 (the tapcell hook's order). The partition's build came out
+  byte for byte the same on `r15`, `r17` and `r18`. The top's build at
+  82c6fd7 ran once (`r18`); no two runs of it from the same floorplan have
+  been compared;
+- the PLL keep-out's obstruction edges are placed by the rule that the
+  top's floorplan check applies (a track beyond an edge either can't carry
+  a wire there or clears every via's pad), which covers vias on the tracks
+  beside an edge; line ends and pin access there are left to the router,
+  which routed `r18` clean;
 
 - capture cycles in test mode are not timed;
 - the constraints' exceptions from `u_pll/lock` name a pin that OpenSTA does
