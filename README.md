@@ -9,26 +9,17 @@ order that its remap table gives. It is built in ASAP7 at 1.0 GHz from its own
 PLL, as eight copies of one hardened save agent (`cse_agent`, four 256x64
 staging SRAMs each) around a top-level spine (`sorotin_cse`).
 
-![Sorotin-CSE routed top (run r16, variant eco), signal metals M2 to M7: eight save agent partitions, the PLL at the west end of the spine](doc/images/sorotin_cse_route.png)
+![Sorotin-CSE routed top (run r19, variant eco), signal metals M2 to M7: eight save agent partitions, the PLL at the west end of the spine](doc/images/sorotin_cse_route.png)
 
-Both levels end in SIGNOFF PASS on run `r16` (`runs/top_r16.rst`); every
-figure below marked `r16` comes from it. Run `r16` is `make signoff
-NUM_CORES=8` in the clean clone of release run `r15` (`runs/top_r15.rst`),
-whose build started empty, moved to commit 2475c6f. That commit changes
-only the top's routed ECO script, so the content stamps kept every stage up
-to the top's routed base from `r15` (the same inputs at both commits) and
-the make ran the top's ECO, its views and every sign-off step. Its first
-make ended in MAKE SIGNOFF FAIL with 1 of 18 steps failed: the top's
-sign-off was SIGNOFF OPEN only on its recorded cell area, which
-`runs/signoff.csv` still held from `r14`. `signoff run --record` on `r16`'s
-layout then ended in SIGNOFF PASS (29 checks) and renewed the file (commit
-fc3df8b). `make signoff` at that commit, with every build stage current,
-started both levels' sign-offs together, so that the top's read no
-partition report (levels, power and IR failed); commit 312c8d9 makes the
-top's sign-off wait for the partition's, and `make signoff` at 312c8d9
-ended in MAKE SIGNOFF PASS, 18 steps, with the top's record check passing
-against the renewed file. `signoff run --release` ended in SIGNOFF PASS
-on the partition (at fc3df8b) and on the top (at 312c8d9, 30 checks).
+Both levels end in SIGNOFF PASS on run `r19` (`runs/top_r19.rst`), and
+its `make signoff` ended in MAKE SIGNOFF PASS, 18 steps; every figure
+below marked `r19` comes from it. Its layout is `r18`'s build from an
+empty `build/` at commit 82c6fd7 up to the top's routed base, with the
+top's ECO and everything after it redone at commit 6566db6, which changes
+only the top's ECO script among the build's inputs (the content stamps
+kept the rest). It is therefore not yet one commit's build from an empty
+`build/`. The earlier signed-off layout, `r16` (`runs/top_r16.rst`), was
+also built across commits.
 
 Run `r17` (`runs/top_r17.rst`), the first `make signoff` from an empty
 `build/` (at 7edcbed), rebuilt the partition byte for byte, but its top
@@ -46,18 +37,15 @@ violations in its base and both ECO rounds, and every own check passed
 at SS), but its sign-off ended in SIGNOFF FAIL on one check, clocks: four
 registers that the tree builder hung on branch nets of gated clock trees
 read 68 to 88.5 ps of clock-pin slew at TT, against 60. Commit 6566db6
-buffers every register on such a net in the top's ECO; run `r19` redoes
-the top's ECO and all after it on `r18`'s kept build at that commit.
-The make's one failed step means that no layout built from an empty
-`build/` at one commit is yet signed off at both levels.
+buffers every register on such a net in the top's ECO; run `r19` redid
+the top's ECO and all after it on `r18`'s kept build at that commit and
+signed off at both levels (worst clock-pin slew 32.4 ps).
 
 The top's routed ECO now routes the whole top again in each round from the
 global router's guides, as the base variant is routed (commit 2475c6f,
 `runs/top_r16.rst`): the incremental detailed route had stopped on DRT-1231
-or stalled on every run before. Two rounds placed 148 and 34 delay cells,
-each routed to 0 violations in about 50 minutes. The top's hold is then
-+4.0 ps at FF in both modes at sign-off and in flat timing, setup +18.1 ps
-at SS, and flat skew 57.7 ps at SS.
+or stalled on every run before. On `r19` two rounds placed 140 and 92
+cells, each routed to 0 violations in about 29 minutes at 13 threads.
 
 Since `r14`, the partition ECO gives the short paths from `core_up_valid`
 their hold delay inside the partition and ends in threshold-voltage swaps
@@ -75,29 +63,29 @@ configuration have changed.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, partition | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV; hold at FF | setup +11.357 ps at SS; hold +5.156 ps at FF; SIGNOFF PASS | `r16` (build of `r15`) |
-| Clock, top | as above | setup +18.1 / +115.9 / +165.7 ps at SS / TT / FF; hold +14.5 / +9.1 / +4.0 ps func, +11.0 / +9.1 / +4.0 ps shift; TNS 0; SIGNOFF PASS | `r16` eco, sign-off |
-| Flat timing, both levels | as above | setup +16.2 ps at SS func; hold +4.0 ps at FF and +14.5 / +11.0 ps at SS, func / shift | `r16` eco, `scripts/flat_timing.py` |
-| Skew over all flops, from `u_pll/clk_out` | at most 100 ps | 57.7 ps at SS, 45.6 ps at FF (`r15`: 61.7 ps at SS) | `r16` eco, `scripts/flat_skew.py` |
+| Clock, partition | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV; hold at FF | setup +11.357 ps at SS; hold +5.156 ps at FF; SIGNOFF PASS | `r19` (built by `r18`, as on `r15`) |
+| Clock, top | as above | setup +12.4 / +118.8 / +173.5 ps at SS / TT / FF; hold +19.2 / +10.2 / +5.3 ps in both modes; TNS 0; SIGNOFF PASS | `r19` eco, sign-off |
+| Flat timing, both levels | as above | setup +12.4 ps at SS func; hold +5.3 ps at FF and +14.6 ps at SS, both modes | `r19` eco, `scripts/flat_timing.py` |
+| Skew over all flops, from `u_pll/clk_out` | at most 100 ps | 70.3 ps at SS, 54.5 ps at FF (`r16`: 57.7 ps at SS) | `r19` eco, `scripts/flat_skew.py` |
 | Save time, 32 KB a core, port always ready | at most 8,500 cycles | 8,402 cycles | bench `workload` |
 | All-core acknowledge to commit | at most 8 cycles | 5 cycles | bench, every run |
-| Cells | about 191,000 | 26,844 per routed partition (x 8), 255,605 standard cells in all | `r16` eco |
+| Cells | about 191,000 | 26,844 per routed partition (x 8), 255,102 standard cells in all | `r19` eco |
 | `WARP_ENTRIES` | 32 to 64, nearest 22,000 cells per agent | 64 (16,948 cells at synthesis) | `agent-w64-gp` |
 | Partition utilization | 52% at the start | 51.9% entering placement | `agent-w64-gp` |
 | Die | outline at RTL freeze, a goal | 496.8 x 292.0 um = 145,066 um2; partition 115.776 x 93.984 um | goals pass, `top-r12` |
 | Channels between partitions | at most 12 um | 10.08 um | `top-r12` |
 | Reserved M6 tracks free | at least 90% | 92.0% (450 of 489) in the routed partition | `agent-r12` |
-| SLVT share | at most 35% of cells | 15.22% of 255,605 cells (both levels); partition 16.15% | `r16` eco |
-| Static IR drop | 1% partition, 2% top, 2% `VDD_PLL` | partition 0.51%; top 1.57%; PLL drop plus bounce 1.46% | `r16` eco |
-| Power | | 223.7 mW (partitions 25.5 mW each) | `r16` eco |
-| PLL keep-out clean | no cell, no foreign wire on M1 to M7 | clean; signals on M2 to M7 only | `scripts/check_top_floorplan.py`, `r16` eco |
-| DRC | no class of error beyond a stock block's | 0 violations in the windows that the deck ran | `r16` eco |
-| Slew | Liberty's 320 ps | met at every pin and corner (sign-off's electrical check, 13 of 13 items) | `r16` eco |
-| Router violations | none | 0 on the partition and the top, both ECO rounds included | `r16` |
-| No unknown control output after reset | none | none in 400 core cycles | `scripts/xcheck.py`, `r16` |
+| SLVT share | at most 35% of cells | 15.25% of 255,102 cells (both levels); partition 16.15% | `r19` eco |
+| Static IR drop | 1% partition, 2% top, 2% `VDD_PLL` | partition 0.51%; top 1.57%; PLL drop plus bounce 1.46% | `r19` eco |
+| Power | | 223.7 mW (partitions 25.5 mW each) | `r19` eco |
+| PLL keep-out clean | no cell, no foreign wire on M1 to M7 | clean; signals on M2 to M7 only; obstruction edges clear of the via-pad bands | `scripts/check_top_floorplan.py`, `r19` eco |
+| DRC | no class of error beyond a stock block's | 0 violations in the windows that the deck ran | `r19` eco |
+| Slew | Liberty's 320 ps; clock pins 60 ps at TT | met at every pin and corner (electrical, 13 of 13); clock pins at most 32.4 ps at TT | `r19` eco |
+| Router violations | none | 0 on the partition and the top, in the base route and both ECO rounds | `r18`, `r19` |
+| No unknown control output after reset | none | none in 400 core cycles | `scripts/xcheck.py`, `r19` |
 | Coverage | 90% lines and branches | 97.5% lines, 97.7% branches at the top; passes at both levels | `r16` |
 | Mutants | 26 of 30, 14 of 20 in control | top 26 and 18; partition 26 and 18 | `r16` |
-| Scan | every chain shifts | 36 chains, 58,283 flops, through the top's ports on the routed netlists | `scripts/scan_shift_sim.py`, `r16` eco (26.0 minutes) |
+| Scan | every chain shifts | 36 chains, 58,283 flops, through the top's ports on the routed netlists | `scripts/scan_shift_sim.py`, `r19` eco (13.3 minutes) |
 
 ## Building
 
@@ -151,8 +139,8 @@ are one extraction under three names.
 Closed: specification and interface, design review table, Murphi models, RTL
 of both levels (frozen), testbench and reference model, constraints by mode,
 PLL views and their page, the partition to GDS with its ECO, views and its
-own signed-off configuration, and at the top in `r16`: the partition H-tree
-routed as drawn with flat skew of 57.7 ps at SS, the routed hold ECO with 0
+own signed-off configuration, and at the top in `r19`: the partition H-tree
+routed as drawn with flat skew of 70.3 ps at SS, the routed hold ECO with 0
 router violations, setup and hold at every corner and mode at sign-off and
 in flat timing, routing, DRC, LVS, IR and power at sign-off, the top's
 floorplan and keep-out check (signals on M2 to M7 only), slew at every pin,
@@ -165,10 +153,12 @@ Open:
 
 - a build from an empty `build/` at one commit, signed off at both
   levels. `r18`, from an empty `build/` at 82c6fd7, failed only the top's
-  clock-pin slew (above, `runs/top_r18.rst`); the fix (6566db6) has not
-  yet been signed off. The signed-off layout is still `r16`'s, whose
-  stages came from `r15`'s make at fa7f3be, an ECO at 2475c6f and sign-off
-  steps at 312c8d9;
+  clock-pin slew (`runs/top_r18.rst`); `r19` signed off with the fix
+  (6566db6) on `r18`'s kept build, so its layout spans two commits
+  (`runs/top_r19.rst`). A make from empty at one commit takes about 4.5
+  hours at 8 and 13 threads;
+- `signoff run --release` has not been run on `r19`'s layout (`r16`'s
+  passed it);
 - the routed ECO's route of the whole top costs about 30 minutes a round at
   13 threads (`r18`), where an incremental route that ended clean would
   cost less; the incremental route (`ECO_REROUTE=changed`) stays in the
