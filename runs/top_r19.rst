@@ -95,4 +95,8 @@ What follows
 - The layout signs off at both levels, but is not one commit's build from
   an empty ``build/``: a make from empty at 6566db6 or later would take
   about 4.5 hours at these thread counts (``r18``: 4 hours 28 minutes).
-- ``signoff run --release`` has not been run on this layout.
+- ``signoff run --release`` in the same clone at 6566db6, each level with
+  its own ``--out``, after the make: SIGNOFF PASS on the partition
+  (``signoff/cse_agent_eco.toml``, 30 checks) and on the top
+  (``signoff/sorotin_cse.toml -D variant=eco``, 30 checks, about 38
+  minutes).

@@ -17,8 +17,9 @@ below marked `r19` comes from it. Its layout is `r18`'s build from an
 empty `build/` at commit 82c6fd7 up to the top's routed base, with the
 top's ECO and everything after it redone at commit 6566db6, which changes
 only the top's ECO script among the build's inputs (the content stamps
-kept the rest). It is therefore not yet one commit's build from an empty
-`build/`. The earlier signed-off layout, `r16` (`runs/top_r16.rst`), was
+kept the rest). `signoff run --release` at 6566db6 ended in SIGNOFF PASS
+on both levels (30 checks each). The layout is therefore signed off, but
+not yet one commit's build from an empty `build/`. The earlier signed-off layout, `r16` (`runs/top_r16.rst`), was
 also built across commits.
 
 Run `r17` (`runs/top_r17.rst`), the first `make signoff` from an empty
@@ -157,8 +158,6 @@ Open:
   (6566db6) on `r18`'s kept build, so its layout spans two commits
   (`runs/top_r19.rst`). A make from empty at one commit takes about 4.5
   hours at 8 and 13 threads;
-- `signoff run --release` has not been run on `r19`'s layout (`r16`'s
-  passed it);
 - the routed ECO's route of the whole top costs about 30 minutes a round at
   13 threads (`r18`), where an incremental route that ended clean would
   cost less; the incremental route (`ECO_REROUTE=changed`) stays in the
