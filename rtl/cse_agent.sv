@@ -61,9 +61,10 @@ module cse_agent
   logic                   save_open_next;
   logic                   restore_active;
 
+  logic                   taken_valid;
+  logic [1:0]             taken_kind;
+  logic                   taken_last;
   logic                   head_valid;
-  logic [1:0]             head_kind;
-  logic                   head_last;
   logic [LINE_BITS-1:0]   head_line;
   logic                   head_pop;
   logic                   head_discard;
@@ -119,9 +120,10 @@ module cse_agent
     .save_active       (save_active),
     .save_open_next    (save_open_next),
     .restore_active    (restore_active),
+    .taken_valid       (taken_valid),
+    .taken_kind        (taken_kind),
+    .taken_last        (taken_last),
     .head_valid        (head_valid),
-    .head_kind         (head_kind),
-    .head_last         (head_last),
     .head_pop          (head_pop),
     .head_discard      (head_discard),
     .head_to_state     (head_to_state),
@@ -145,9 +147,10 @@ module cse_agent
     .save_active       (save_active),
     .save_open_next    (save_open_next),
     .stream_error_next (stream_error_next),
+    .taken_valid       (taken_valid),
+    .taken_kind        (taken_kind),
+    .taken_last        (taken_last),
     .head_valid        (head_valid),
-    .head_kind         (head_kind),
-    .head_last         (head_last),
     .head_line         (head_line),
     .head_discard      (head_discard),
     .head_to_state     (head_to_state),

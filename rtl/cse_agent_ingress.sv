@@ -17,9 +17,10 @@ module cse_agent_ingress
   input  logic                 save_active,
   input  logic                 save_open_next,
   input  logic                 stream_error_next,
+  output logic                 taken_valid,
+  output logic [1:0]           taken_kind,
+  output logic                 taken_last,
   output logic                 head_valid,
-  output logic [1:0]           head_kind,
-  output logic                 head_last,
   output logic [LINE_BITS-1:0] head_line,
   input  logic                 head_discard,
   input  logic                 head_to_state,
@@ -38,8 +39,6 @@ module cse_agent_ingress
   logic                 write_pointer;
   logic                 read_pointer;
   logic [1:0]           entry_valid;
-  logic [1:0]           entry_last;
-  logic [1:0]           entry_kind [2];
   logic [LINE_BITS-1:0] entry_data [2];
   logic [1:0]           level;
   logic [1:0]           level_next;
@@ -56,16 +55,25 @@ module cse_agent_ingress
     always_ff @(posedge clk) begin
       if (push && (write_pointer == 1'(e))) begin
         entry_data[e] <= core_up_data;
-        entry_kind[e] <= core_up_kind;
-        entry_last[e] <= core_up_last;
       end
+    end
+  end
+
+  // Hand each taken line's kind and end mark to the stream check in the
+  // next cycle, the first in which the line can stand at the head
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      taken_valid <= 1'b0;
+    else
+      taken_valid <= push;
+    if (push) begin
+      taken_kind <= core_up_kind;
+      taken_last <= core_up_last;
     end
   end
 
   // Present the oldest entry
   assign head_valid = entry_valid[read_pointer] & save_active;
-  assign head_kind = entry_kind[read_pointer];
-  assign head_last = entry_last[read_pointer];
   assign head_line = entry_data[read_pointer];
 
   // Write shared-memory lines into the banks, never over an unpulled line

@@ -46,7 +46,6 @@ module cse_arbiter
   input  logic                          wbuf_pop
 );
 
-  localparam int QUEUE_DEPTH = 4;
   localparam int LAST_LINE = SLOT_LINES - 1;
   localparam int FIRST_NEEDED = (LAST_LINE < BURST_BEATS - 1) ? LAST_LINE : BURST_BEATS - 1;
   localparam int LAST_BURST = SLOT_BURSTS - 1;
@@ -78,8 +77,8 @@ module cse_arbiter
   logic                                last_pull;
 
   // Queue room at the memory port
-  logic [2:0]                          address_room;
-  logic [2:0]                          wlen_room;
+  logic [PORT_QUEUE_W-1:0]             address_room;
+  logic [PORT_QUEUE_W-1:0]             wlen_room;
   logic                                address_take;
   logic                                wlen_take;
 
@@ -140,8 +139,8 @@ module cse_arbiter
   // Pick the next agent round robin, skipping the one granted last cycle
   assign pull_now = active & pull_enable & (wcredit != '0);
   assign last_pull = pull_now & (remaining == 5'd1);
-  assign address_take = address_room != 3'd0;
-  assign wlen_take = wlen_room != 3'd0;
+  assign address_take = address_room != '0;
+  assign wlen_take = wlen_room != '0;
   assign save_request = eligible & ~recent;
   assign save_pick = ((save_request & save_above) != '0) ? lowest(save_request & save_above) : lowest(save_request);
   assign save_fire = grant_save & (~active | last_pull) & address_take & wlen_take & (save_request != '0);
@@ -230,11 +229,11 @@ module cse_arbiter
   // Count room in the address and write-length queues
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      address_room <= 3'(QUEUE_DEPTH);
-      wlen_room <= 3'(QUEUE_DEPTH);
+      address_room <= PORT_QUEUE_W'(PORT_QUEUE_DEPTH);
+      wlen_room <= PORT_QUEUE_W'(PORT_QUEUE_DEPTH);
     end else begin
-      address_room <= address_room - 3'(save_fire || header_fire || read_fire) + 3'(address_sent);
-      wlen_room <= wlen_room - 3'(save_fire || header_fire) + 3'(write_burst_done);
+      address_room <= address_room - PORT_QUEUE_W'(save_fire || header_fire || read_fire) + PORT_QUEUE_W'(address_sent);
+      wlen_room <= wlen_room - PORT_QUEUE_W'(save_fire || header_fire) + PORT_QUEUE_W'(write_burst_done);
     end
   end
 

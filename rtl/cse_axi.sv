@@ -86,7 +86,7 @@ module cse_axi
   input  logic                  axi_rlast
 );
 
-  localparam int QUEUE_DEPTH = 4;
+  localparam int QUEUE_DEPTH = PORT_QUEUE_DEPTH;
   localparam int OFFSET_W = 10;
   localparam int SLOT_UNITS = SLOT_BYTES / (BURST_BEATS * LINE_BYTES);
   localparam int PENDING_W = 10;
@@ -151,8 +151,8 @@ module cse_axi
   logic                                     skid_clk;
   logic                                     w_last_beat;
   logic                                     w_data_clk;
-  logic [2:0]                               aw_loaded;
-  logic [2:0]                               w_started;
+  logic [PORT_QUEUE_W-1:0]                  aw_loaded;
+  logic [PORT_QUEUE_W-1:0]                  w_started;
 
   // Responses
   logic [PENDING_W-1:0]                     write_pending;
@@ -354,9 +354,9 @@ module cse_axi
       w_started <= '0;
     end else begin
       if (aw_take)
-        aw_loaded <= aw_loaded + 3'd1;
+        aw_loaded <= aw_loaded + 1'b1;
       if (wlen_pop)
-        w_started <= w_started + 3'd1;
+        w_started <= w_started + 1'b1;
     end
   end
 

@@ -32,6 +32,13 @@ package cse_pkg;
   localparam int ID_W           = 4;
   localparam logic [ID_W-1:0] HEADER_ID = 4'h8;
 
+  // Bursts queued at the memory port: the arbiter's room counts and the
+  // address and write-length queues. A write-length entry comes back when
+  // its burst's last W beat is taken, about 12 cycles after the grant, so
+  // back-to-back 3-beat bursts (each slot's last) hold five entries at once.
+  localparam int PORT_QUEUE_DEPTH = 8;
+  localparam int PORT_QUEUE_W     = $clog2(PORT_QUEUE_DEPTH + 1);
+
   // Line kinds on the core links
   localparam logic [1:0] KIND_BARRIER = 2'd0;
   localparam logic [1:0] KIND_WARP    = 2'd1;

@@ -106,10 +106,17 @@ module cse_regs
   logic          ack_accept_ref;
   logic          ack_refuse_ref;
   logic [15:0]   status_ref;
+  logic          status_toggle_ref;
+  logic          status_taken;
+  logic          status_take;
+  logic          status_taken_core;
   logic          outstanding_ref;
   logic          req_core;
 
   // Core-side state
+  logic [15:0]   status_hold;
+  logic          status_toggle;
+  logic          status_send;
   link_state_t   link_state;
   logic          ack_accept;
   logic          ack_refuse;
@@ -133,7 +140,7 @@ module cse_regs
   logic [2:0]    irq_set;
   logic [2:0]    irq_clear;
 
-  // Synchronize the acknowledge lines and the status mirror
+  // Synchronize the acknowledge lines
   cse_sync u_ack_accept_sync (
     .clk (clk_ref),
     .d   (ack_accept),
@@ -146,12 +153,49 @@ module cse_regs
     .q   (ack_refuse_ref)
   );
 
-  for (genvar i = 0; i < 16; i++) begin : g_status_sync
-    cse_sync u_sync (
-      .clk (clk_ref),
-      .d   (status[i]),
-      .q   (status_ref[i])
-    );
+  // Carry STATUS as one held word. The core side loads status_hold and
+  // flips status_toggle only when the reference side has taken the word
+  // before it (status_taken, synchronized back), so the word stands still
+  // from the toggle's flip until the reference side has captured it, and a
+  // read returns one whole word of the sequencer's.
+  assign status_send = (status != status_hold) & (status_taken_core == status_toggle);
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      status_hold <= '0;
+      status_toggle <= 1'b0;
+    end else if (status_send) begin
+      status_hold <= status;
+      status_toggle <= ~status_toggle;
+    end
+  end
+
+  cse_sync u_status_toggle_sync (
+    .clk (clk_ref),
+    .d   (status_toggle),
+    .q   (status_toggle_ref)
+  );
+
+  cse_sync u_status_taken_sync (
+    .clk (clk_core),
+    .d   (status_taken),
+    .q   (status_taken_core)
+  );
+
+  // Capture the held word on each flip of the synchronized toggle. A core
+  // reset clears both sides to their reset word, through the reference
+  // side's immediate view of it; the reference reset leaves the copy
+  // running, so STATUS keeps showing a command that runs across it.
+  assign status_take = status_toggle_ref != status_taken;
+
+  always_ff @(posedge clk_ref) begin
+    if (!core_reset_view_n) begin
+      status_ref <= '0;
+      status_taken <= 1'b0;
+    end else if (status_take) begin
+      status_ref <= status_hold;
+      status_taken <= status_toggle_ref;
+    end
   end
 
   cse_sync u_outstanding_sync (

@@ -91,13 +91,23 @@ reason = "four-phase command request from the reference side, synchronized on th
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.ack_accept", "u_regs.ack_refuse", "u_axi.mem_outstanding", "u_seq.status", "u_clock_reset.u_reset_copy_spine.chain"]
-reason = "core-side levels (command answer, memory port outstanding, each STATUS bit, core reset released) read on the reference root through their own synchronizers"
+from = ["u_regs.ack_accept", "u_regs.ack_refuse", "u_axi.mem_outstanding", "u_regs.status_toggle", "u_clock_reset.u_reset_copy_spine.chain"]
+reason = "core-side levels (command answer, memory port outstanding, STATUS word toggle, core reset released) read on the reference root through their own synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.status_taken"]
+reason = "the reference side's copy of the STATUS toggle, returned to the core root as the acknowledge of the word it took"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.cmd_code_ref", "u_regs.base_ref", "u_regs.remap_ref"]
 reason = "command code, context base and remap table are held stable from before the request rises until the acknowledge, and the core side copies them only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.status_hold"]
+reason = "the STATUS word is held in the core domain from the flip of its toggle until the reference side's acknowledge returns, and the reference side captures it only on the synchronized toggle, so a read returns one whole word"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
