@@ -55,6 +55,7 @@ step "cse_agent floorplan check" make agent-check NUM_CORES=$jobs
 step "function sorotin_cse" wait $top_pid
 cat build/ci/function_top.log
 step "four-state reset check" python3 scripts/xcheck.py
+step "STATUS crossing test" python3 scripts/status_crossing.py
 
 # Constraints and taps before routing, at every level
 step "top synthesis" make top-synth NUM_CORES=$jobs
