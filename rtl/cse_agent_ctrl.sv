@@ -55,19 +55,18 @@ module cse_agent_ctrl
   logic                    quiesced_q;
   logic                    committed_q;
   logic                    delivered_q;
+  localparam int SHMEM_COUNT_W = $clog2(SHMEM_LINES);
+
   logic [3:0]              error_q;
   logic [1:0]              credit_q;
   logic [LINE_INDEX_W-1:0] count_q;
 
   logic [STATE_LINES-1:0]  position;
-  logic [LINE_INDEX_W-1:0] shmem_count;
-  logic                    shmem_final;
-  logic                    stream_done;
 
   logic [STATE_LINES-1:0]  taken_position;
   logic                    taken_shmem_final;
   logic                    taken_done;
-  logic [LINE_INDEX_W-1:0] taken_shmem_count;
+  logic [SHMEM_COUNT_W-1:0] taken_shmem_count;
   logic                    taken_barrier;
   logic                    taken_warp;
   logic                    taken_shmem;
@@ -153,15 +152,16 @@ module cse_agent_ctrl
       taken_position <= taken_position << 1;
       if (taken_shmem) begin
         taken_shmem_count <= taken_shmem_count + 1'b1;
-        taken_shmem_final <= (taken_shmem_count == LINE_INDEX_W'(SHMEM_LINES - 2));
+        taken_shmem_final <= (taken_shmem_count == SHMEM_COUNT_W'(SHMEM_LINES - 2));
         taken_done <= taken_shmem_final;
       end
     end
   end
 
-  // Route the head line by its own stream position; once a line fails,
-  // discard every line held and every line after it
-  assign expect_shmem = ~|position & ~stream_done;
+  // Route the head line by its own stream position. Once a line fails,
+  // discard every line held and every line after it, which also covers a
+  // line past the stream's end.
+  assign expect_shmem = ~|position;
   assign head_discard = stream_error | (check & line_error);
   assign head_to_state = ~head_discard & ~expect_shmem;
   assign head_to_bank = ~head_discard & expect_shmem;
@@ -173,18 +173,10 @@ module cse_agent_ctrl
   always_ff @(posedge clk) begin
     if (!rst_n || !save_active) begin
       position <= STATE_LINES'(1);
-      shmem_count <= '0;
-      shmem_final <= (SHMEM_LINES == 1);
-      stream_done <= 1'b0;
       count_q <= '0;
     end else if (store) begin
       position <= position << 1;
       count_q <= count_q + 1'b1;
-      if (expect_shmem) begin
-        shmem_count <= shmem_count + 1'b1;
-        shmem_final <= (shmem_count == LINE_INDEX_W'(SHMEM_LINES - 2));
-        stream_done <= shmem_final;
-      end
     end
   end
 
