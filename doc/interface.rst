@@ -90,7 +90,9 @@ edges after ``rst_n`` rises, the reference one 3 ``clk_ref`` edges after
        dropped without ``reg_ack``. The core domain is not reset: a save or
        restore in progress runs to its end, and its result is read from
        ``STATUS`` afterwards. If the PLL configuration was already at its reset
-       value, the PLL keeps running and the core domain sees nothing.
+       value, the PLL keeps running and the core domain sees nothing. At PLL
+       multipliers 1 to 3, do not assert ``rst_ref_n`` while a ``CMD`` write
+       waits for ``reg_ack``.
 
 A reset shorter than its minimum length is still caught by the asynchronous
 assertion, but its effect is then not specified. No port accepts a transfer
@@ -98,11 +100,11 @@ while the logic behind it is in reset: ``reg_ack`` is not given while the
 reference domain is in reset, and ``up_ready``, ``awvalid``, ``wvalid``,
 ``arvalid``, ``bready`` and ``rready`` are low while the core domain is in reset.
 A register access that is presented in the first cycle after ``rst_ref_n``
-rises is served once the reference synchronizer has released, without any
-other effect of the reset on it. After ``rst_n`` rises, the reference side sees
-the core domain up about 3 ``clk_ref`` cycles later: until then an access to
-``CMD`` or ``STATUS`` gets ``reg_err``, and the other registers are served as
-usual.
+rises, or whose ``reg_req`` is still high from before the reset, is served once
+the reference synchronizer has released, without any other effect of the reset
+on it. After ``rst_n`` rises, the reference side sees the core domain up about
+3 ``clk_ref`` cycles later: until then an access to ``CMD`` or ``STATUS`` gets
+``reg_err``, and the other registers are served as usual.
 
 Register port
 -------------
@@ -136,17 +138,24 @@ The register port runs on ``clk_ref`` and is sampled on its rising edge.
    * - ``reg_err``
      - out
      - Error, valid in the ``reg_ack`` cycle. An access with ``reg_err`` has no
-       effect.
+       effect, except a command that a core reset cancels (see the outcomes
+       below).
    * - ``reg_irq``
      - out
      - Interrupt, level: high while any bit of ``IRQ_STATUS`` is set with its
        enable bit set in ``CTRL``.
 
 The requester drops ``reg_req`` in the cycle after ``reg_ack`` and keeps it low
-for at least one cycle before the next request. An access to a reference-domain
-register is acknowledged 2 cycles after ``reg_req`` is first sampled high. A
-write to ``CMD`` is acknowledged once the core domain has taken or refused the
-command, which takes at most 12 ``clk_ref`` cycles while the PLL is locked.
+for at least one cycle before the next request. Counting the ``clk_ref`` edge
+that first samples ``reg_req`` high as edge 0, an access to a reference-domain
+register, and a read of ``STATUS``, is acknowledged at edge 2, so the requester
+sees ``reg_ack`` at edge 3. An access that the reference side refuses is also
+answered at edge 2. Any other ``CMD`` write is sent to the core domain at edge
+3, or later while the previous command's acknowledge is still in the crossing,
+and the core domain accepts it in the ``clk_core`` cycle that begins at the
+third or fourth ``clk_core`` edge after that. The write is acknowledged once
+the core domain has taken or refused the command, at edge 12 at the latest
+while the PLL is locked.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -179,7 +188,10 @@ command, which takes at most 12 ``clk_ref`` cycles while the PLL is locked.
      - 0
      - [0] ``DONE``: a command finished, [1] ``ERROR``: a command finished with an
        error, [2] ``LOCK_LOST``: the PLL lost lock without a ``PLL_CFG`` write
-       or a reference reset having changed its configuration
+       or a reference reset having changed its configuration. A bit that is set
+       in the same cycle as a write of 1 to it stays set. A command cancelled
+       by ``rst_n`` sets neither ``DONE`` nor ``ERROR``. A command that runs
+       across ``rst_ref_n`` sets them when it ends.
    * - 0x10
      - ``BASE_LO``
      - RW
@@ -205,7 +217,7 @@ command, which takes at most 12 ``clk_ref`` cycles while the PLL is locked.
      - ``CMD``
      - WO, core domain
      - --
-     - [1:0] command: 1 save, 2 restore, 3 abort
+     - [1:0] command: 1 save, 2 restore, 3 abort. Bits [31:2] are ignored.
    * - 0x24
      - ``STATUS``
      - RO, core domain
@@ -228,8 +240,8 @@ command, which takes at most 12 ``clk_ref`` cycles while the PLL is locked.
      - The last command finished (with or without error).
    * - [2]
      - ``ERROR``
-     - The last command failed. The context in memory is not valid after a
-       failed save.
+     - The last command failed. Treat the context in memory as invalid after
+       a failed save, even where final headers reached it.
    * - [3]
      - ``ABORTED``
      - The last command ended by ``CMD`` = abort.
@@ -247,9 +259,10 @@ command, which takes at most 12 ``clk_ref`` cycles while the PLL is locked.
      - The last command was a save (0: restore).
    * - [15:8]
      - ``AGENT_ERROR``
-     - Bit ``8+p``: agent ``p`` reported a stream error (order, short, long or
-       header) before the command ended. The block stops at the first error,
-       so an agent whose stream had not yet reached a fault is not listed.
+     - Bit ``8+p``: agent ``p`` took a line with a stream error (order, short
+       or long), or refused its header, before the framing level fell at its
+       link. A line that a good save ignores at its end (see Core links) is
+       not counted.
 
 Outcomes when requests meet:
 
@@ -257,23 +270,26 @@ Outcomes when requests meet:
   restore command, while a command is busy gets ``reg_err`` and changes nothing.
   The reference side counts a command as busy from its acceptance until it sees
   ``BUSY`` fall, so there is no window in which a second command slips in.
+  After ``rst_ref_n``, a command still running counts as busy while ``STATUS``
+  shows ``BUSY``.
 * A ``PLL_CFG`` write is also refused with ``reg_err`` while the memory port has
   a transfer outstanding. An accepted write that changes the configuration
   relocks the PLL and pauses the core domain. This does not set ``LOCK_LOST``.
 * A save or restore command whose ``REMAP`` is not a permutation of 0 to 7 gets
   ``reg_err`` and does not start.
-* Abort while idle is accepted and does nothing. An abort that arrives while
-  the final headers are being written still ends the command with ``ABORTED``
-  and ``ERROR``, although some or all final headers may have reached memory.
-  Software must treat the context as invalid whenever ``ERROR`` is set. Abort during a command ends it
-  as described under the sequence rules, and sets ``ABORTED``, ``ERROR`` and
-  ``DONE``.
+* Abort while idle is accepted and does nothing. An abort during a command
+  ends it as described under Core links and Memory port, and sets
+  ``ABORTED``, ``ERROR`` and ``DONE``. An abort that reaches the core domain
+  after the last response of a command either ends it with ``ABORTED`` and
+  ``ERROR`` or finds it finished. ``STATUS`` shows which.
 * An access to ``CMD`` or ``STATUS`` while the core domain is in reset or
-  unclocked (PLL unlocked or disabled) gets ``reg_err`` within 2 cycles. A
-  command that was already sent to the core domain is not refused this way:
-  it is acknowledged after the PLL locks again, or refused with ``reg_err``
-  once a core reset has cancelled it. A command is never carried out twice
-  and never carried out after a ``reg_err``.
+  unclocked (PLL unlocked or disabled) is refused at the reference side. A
+  command that was already sent to the core domain is not refused this way,
+  and it is acknowledged after the PLL locks again. A command that a core
+  reset cancels gets ``reg_err``, and it may already have started: the cores
+  may have seen ``commit``, and the context at that base may hold active
+  headers. A command is never carried out twice and never started after a
+  ``reg_err``.
 * An unmapped or unaligned address, a write to a read-only register, a read
   of ``CMD`` or a command code of 0 gets ``reg_err``.
 
@@ -325,13 +341,17 @@ line in that cycle, and the core must drop ``up_valid`` in the next.
 
 Save. The agent raises ``quiesce``. The core finishes its outstanding work and
 raises ``quiesced``, which it keeps high until ``quiesce`` falls, and lowers it
-within 16 cycles after that. Every command crosses from the reference clock,
-so ``quiesce`` stays low far longer than 16 cycles between two saves. In the cycle
-after all eight cores' ``quiesced`` are sampled high, commit is decided, and
-``commit`` leaves all eight agents in the same cycle, 5 cycles after the last
-``quiesced`` is sampled high at its agent (the requirement is at most 8). Only
-after ``commit`` does the agent raise ``up_ready``. The core then sends its state
-in this order, with ``up_last`` on the final line and on no other:
+within 16 cycles after that, or within 11 cycles at PLL multiplier 1 (a
+100 MHz core clock). Every command crosses from the reference clock, so
+between two saves ``quiesce`` stays low for at least 12 cycles at multiplier 1,
+at least 18 at multiplier 2 and longer at higher multipliers, unless the PLL
+loses lock in between. A ``quiesced`` left over from the previous save is then
+never taken for the next one. In the cycle after all eight cores' ``quiesced``
+are sampled high, commit is decided, and ``commit`` leaves all eight agents in
+the same cycle, 5 cycles after the last ``quiesced`` is sampled high at its
+agent (the requirement is at most 8). Only after ``commit`` does the agent raise
+``up_ready``. The core then sends its state in this order, with ``up_last`` on
+the final line and on no other:
 
 .. list-table::
    :header-rows: 1
@@ -350,15 +370,22 @@ in this order, with ``up_last`` on the final line and on no other:
      - Byte address ``a`` of the 32 KB in line a/32, byte a mod 32 (little-endian).
 
 A line whose kind differs from this order, or has kind 3, is an order error. A
-line with ``up_last`` before the final line is a short stream; a final line
-without ``up_last``, or any line after the final one, is a long stream. The agent
-keeps ``up_ready`` high after an error and discards every further line until
-``quiesce`` falls, so an error never stalls the core. Lines beyond the stream's
-length are discarded in the same way. Any such error fails the save.
+line with ``up_last`` before the final line is a short stream, and a final line
+without ``up_last``, or any line after the final one, is a long stream. The
+agent checks every line in the cycle after it moves. From the cycle after that
+it keeps ``up_ready`` high and discards every further line until ``quiesce``
+falls, so an error holds the core back for at most one cycle. Any such error
+fails the save, except a line after the final one that moves in the last 6
+cycles before ``quiesce`` falls at the end of a good save. That line is
+discarded and the save stays good.
 
-``quiesce`` falls when the save has succeeded, or at once when it fails or is
-aborted (the memory port is then drained with ``BUSY`` still high). A core that
-sees ``quiesce`` fall before ``commit`` continues executing (the save was
+``quiesce`` falls when the save has succeeded. When the save fails or is
+aborted, ``quiesce`` falls no more than 6 cycles after the failure point, and
+the memory port is then drained with ``BUSY`` still high. The failure point is
+the cycle in which the failing line moves, the cycle in which the failing
+response or the refused header is on the memory port, or the cycle in which
+the core domain accepts the abort (see Register port). A core that sees
+``quiesce`` fall before ``commit`` continues executing (the save was
 withdrawn). A core that has seen ``commit`` stays stopped and keeps its whole
 state after ``quiesce`` falls, whatever the save's outcome, until a restore or a
 new launch replaces that state. A save that is repeated must send the whole
@@ -382,13 +409,13 @@ hold it at zero while ``dn_valid`` is low:
 * During a save, ``coreN_dn_data`` shows each barrier and warp line of that
   save for one cycle, as the agent reads the line from its snapshot for the
   memory port. ``coreN_dn_kind`` and ``coreN_dn_last`` stay zero.
-* During a restore, ``coreN_dn_kind`` can be non-zero between lines, and
-  when ``restore`` falls, a line that had not moved can stay on the payload
-  for up to two more cycles.
+* During a restore, ``coreN_dn_kind`` can be non-zero between lines, and a
+  line that had not moved when ``restore`` fell can stay on the payload until
+  the payload turns zero.
 
-The payload never shows another core's state. From the third ``clk_core`` edge
-after ``coreN_quiesce`` or ``coreN_restore`` falls until either rises again,
-the payload is zero, as it is after a reset.
+The payload never shows another core's state. It is zero from the third
+``clk_core`` edge after the edge at which ``coreN_quiesce`` or
+``coreN_restore`` falls until either rises again, as it is after a reset.
 
 Memory port
 -----------
@@ -423,7 +450,8 @@ always 5 (32 bytes), ``awburst`` and ``arburst`` INCR, ``awlock``, ``awprot``,
 
 Memory layout. The context occupies eight slots from the context base, which
 is 4 KB aligned. Slot ``s`` starts at base + s x 33,792 (66 bursts of 16 lines,
-that is ceil((1 + 2 + W/4 + 1024) / 16) x 512 bytes) and holds:
+that is ceil((1 + 2 + W/4 + 1024) / 16) x 512 bytes) and holds the lines
+below. Slot addresses wrap at 2^40.
 
 .. list-table::
    :header-rows: 1
@@ -463,20 +491,30 @@ physical core ``remap[s]``, so core ``p`` is saved into the slot ``s`` with
    has succeeded when their B responses return OKAY.
 
 Any response other than OKAY, any agent error or an abort fails the save. No
-burst is started more than 8 cycles after the failing response or line
-reaches the block's port, or after the abort command is accepted, and every
-W beat sent more than 8 cycles after that point carries ``wstrb`` zero. Every
-burst whose AW was sent is completed in this way, and the block waits for
-every B response. No final header is then written, so a restore of that context is
-refused. An abort before commit sends nothing to the memory port. The block
-never writes outside the eight slots.
+burst is started more than 8 cycles after the failure point (see Core links),
+not counting cycles in which ``axi_awvalid`` waits for ``axi_awready``, and
+every W beat first presented more than 8 cycles after that point carries
+``wstrb`` zero. Every burst whose address was queued is completed in this way,
+and the block waits for every B response. No final header is written after
+the failure point, so a restore of that context is refused, unless the save
+fails while its final headers are being written. Some or all slots may then
+hold a final header although ``STATUS`` shows ``ERROR``. An abort before commit
+sends nothing to the memory port. The block never writes outside the eight
+slots.
 
 Restore on the memory port. Slot ``s`` is read in bursts of up to 16 beats
 (lines 16k to 16k+15) with ``arid`` = ``remap[s]``, the physical agent that
 receives it. ``rready`` is high in every cycle outside reset. R data of
 different IDs may interleave in any way. A burst is issued only when its agent
-has room for all its lines. The restore fails if a response is not OKAY or any
-header is not the final header of its own slot.
+has room for all its lines. The restore fails if a response is not OKAY or a
+header is refused. A header passes only if every bit equals
+``cse_pkg::header_line(final, s)`` for its own slot ``s``, the W field and the
+zero bits included. A beat with an R error is not passed to its agent. An R
+error on a header beat sets ``MEM_ERROR``, and the agent may also be listed in
+``AGENT_ERROR``, because the beat after it can reach the agent and be checked
+as the header. A failed restore starts no read burst more than 13 cycles after
+the failure point, not counting cycles in which ``axi_arvalid`` waits for
+``axi_arready``.
 
 Save agent partition
 --------------------

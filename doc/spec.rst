@@ -63,15 +63,16 @@ issues a burst only while that agent has at least 16 free line buffers. Read
 data is accepted in every cycle and broadcast west along the spine, where
 every agent takes the lines whose ``spine_bc_id`` is its own number.
 
-An agent checks the header line (final code, its own slot number, line
-counts), loads the barrier and warp lines into its snapshot and writes the
-shared-memory lines into its staging banks. It sends the shared-memory lines
-down to its core first and the barrier and warp lines last, so that the core
-resumes with shared memory already in place. When it has moved every line to
-its core, it raises ``spine_delivered``. Once all eight agents have raised it,
-with no error and every read response OKAY, the sequencer sends ``resume`` to
-all eight cores in one cycle and drops ``restore`` in the next. It then checks
-that every agent's credit counter is back at 256.
+An agent checks that every bit of the header line equals
+``cse_pkg::header_line`` with the final code and its own slot number, loads the
+barrier and warp lines into its snapshot and writes the shared-memory lines
+into its staging banks. It sends the shared-memory lines down to its core first
+and the barrier and warp lines last, so that the core resumes with shared
+memory already in place. When it has moved every line to its core, it raises
+``spine_delivered``. Once all eight agents have raised it, with no error,
+every read response OKAY and every agent's credit counter back at 256, the
+sequencer sends ``resume`` to all eight cores in one cycle and drops
+``restore`` in the next.
 
 Errors and aborts
 ~~~~~~~~~~~~~~~~~
@@ -85,11 +86,12 @@ Before commit, an abort withdraws ``quiesce`` and nothing reaches the memory
 port. After commit, the arbiter stops granting, the beats already pulled
 drain into the W buffer, every burst whose AW was sent is completed with
 ``wstrb`` zero beats, and the sequencer waits for every write and read
-response. No final header is written, so the slots keep their active headers
-and a later restore of them is refused. A failed restore stops issuing reads,
-accepts and discards the read data still due, drops ``restore`` and sends no
-``resume`` to any core. In every case ``BUSY`` falls only after the memory
-port has nothing outstanding.
+response. No final header is written after the failure, so unless it came
+while the final headers were being written, the slots keep their active
+headers and a later restore of them is refused. A failed restore stops issuing
+reads, accepts and discards the read data still due, drops ``restore`` and
+sends no ``resume`` to any core. In every case ``BUSY`` falls only after the
+memory port has nothing outstanding.
 
 Because the active headers of all eight slots are written and acknowledged
 before any other burst of a save, and the final headers only after every burst
@@ -118,9 +120,9 @@ scan links between clock-gate subtrees (see the run record on the partition's ho
    * - Unit
      - Job
    * - ``cse_agent_ingress``
-     - Registers the up-link at the outer edge, checks line order and length,
-       sends barrier and warp lines to the snapshot and shared-memory lines to
-       the staging banks.
+     - Takes the up-link at the outer edge into two entries, sends barrier and
+       warp lines to the snapshot and shared-memory lines to the staging
+       banks.
    * - ``cse_agent_snapshot``
      - 16 x 32-bit barrier and ``WARP_ENTRIES`` x 64-bit warp flops, loaded by
        the ingress on a save and by the unpacker on a restore, with one clock
@@ -142,7 +144,9 @@ scan links between clock-gate subtrees (see the run record on the partition's ho
        ``spine_delivered``.
    * - ``cse_agent_ctrl``
      - Framing levels and strobes to the core, ``spine_quiesced``, line
-       counting, error flags.
+       counting, and the order and length check of every up-link line in the
+       cycle after the ingress takes it, so a line that waits behind a full
+       bank is judged at once.
 
 The bank port serves, in order of priority, a read for a pull, a restore
 write, a read for the down-link and a write from the up-link. A pull is never
@@ -378,12 +382,16 @@ Save time
 With the memory port always ready, a save moves 8 x 1,042 stream lines and
 16 header beats, 8,352 W beats in all. The beats follow each other without
 gaps, because the agents fill their banks while the active headers are
-acknowledged and a grant changes with no idle cycle. If the fabric returns a
+acknowledged, a grant changes with no idle cycle, and the memory port's address
+and write-length queues hold 8 bursts each (``PORT_QUEUE_DEPTH``). A
+write-length entry comes back only when the burst's last W beat is taken, about
+12 cycles after the grant, so the slots' last bursts of 3 beats, when they
+follow each other, hold up to five entries at once. If the fabric returns a
 write response ``n`` cycles after the last beat of a burst, the save takes
-about 8,370 + 3n cycles from commit to the last response. That counts the
+about 8,383 + 3n cycles from commit to the last response. That counts the
 beats, three response waits (active headers, last data burst, final headers),
-the pull loop and the port registers. The ``workload`` run measures 8,402
-cycles (``FIGURE save_cycles``, commit 0e4ead0) against the specification's
+the pull loop and the port registers. The ``workload`` run measures 8,386
+cycles (``FIGURE save_cycles``, commit 6dbe8d6) against the specification's
 limit of 8,500.
 
 Clocks
@@ -455,12 +463,30 @@ the delay from ``clk_core_out`` to that mean arrival.
 Crossings
 ~~~~~~~~~
 
-Every signal between ``clk_ref`` and ``clk_core`` passes a ``cse_sync``.
-Multi-bit values (the command code, ``BASE``, ``REMAP``) are held stable in
-their source register and sampled only under a synchronized request, and each
-``STATUS`` bit is synchronized on its own because the bits are independent
-sticky flags. In the constraints each crossing is bounded by a
+Every single-bit signal between ``clk_ref`` and ``clk_core`` passes a
+``cse_sync``, and every multi-bit value crosses as a held word under a
+synchronized qualifier. In the constraints each crossing is bounded by a
 ``set_max_delay`` of 1.0 ns without clock latency and has no hold check.
+
+The command code, ``BASE`` and ``REMAP`` are held stable in their reference-side
+registers from before the request rises until the acknowledge, and the core
+side copies them only on the synchronized request, two to three core cycles
+after it rises. A reference reset clears them and the request on one
+``clk_ref`` edge. At PLL multipliers 1 to 3 the copy can meet that edge, so
+there they are stable only while ``rst_ref_n`` stays high during a ``CMD``
+write, as :doc:`Sorotin-CSE interface <interface>` (section Clocks and resets)
+requires. At 1.0 GHz the copy is done before the next reference edge.
+
+``STATUS`` changes on one core edge in several bits at once (``BUSY``, ``DONE``
+and ``ERROR`` at the end of a command), so it crosses as one word. When the
+sequencer's word differs from ``status_hold`` and the previous word has been
+taken, the core side loads ``status_hold`` and flips ``status_toggle``. The
+reference side captures ``status_hold`` on the third ``clk_ref`` edge after the
+flip and returns the toggle as ``status_taken``, which the core side sees two
+core edges later. A read therefore returns one whole word. A word that changes
+again during that round trip, such as the end of an aborted save right after
+``ABORTED`` is set, is sent when the acknowledge comes back, and reaches the
+reference side one round trip later.
 
 The command uses a four-phase handshake. The reference side raises its request
 with the command code held in a register. The core side acts on a request
@@ -904,8 +930,8 @@ of the runs named in it. The README and the run records carry the later ones.
      - Partition run 1. Top placement, commit 972229e
    * - Save, commit to last write response (``FIGURE save_cycles``)
      - at most 8,500 cycles
-     - 8,402 cycles
-     - ``workload``, commit 0e4ead0
+     - 8,386 cycles
+     - ``workload``, commit 6dbe8d6
    * - Last ``quiesced`` to ``commit`` (``FIGURE ack_commit_cycles``)
      - at most 8 cycles
      - 5 cycles

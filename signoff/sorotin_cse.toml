@@ -102,7 +102,7 @@ reason = "the reference side's copy of the STATUS toggle, returned to the core r
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.cmd_code_ref", "u_regs.base_ref", "u_regs.remap_ref"]
-reason = "command code, context base and remap table are held stable from before the request rises until the acknowledge, and the core side copies them only on the synchronized request"
+reason = "command code, context base and remap table are held stable from before the request rises until the acknowledge, and the core side copies them only on the synchronized request. At PLL multipliers 1 to 3 they are held stable only while rst_ref_n stays high during a CMD write, because the reference reset clears them on a clk_ref edge that the copy can meet there"
 
 [[crossing]]
 scheme = "qualified"
