@@ -64,6 +64,8 @@ module cse_agent
   logic                   taken_valid;
   logic [1:0]             taken_kind;
   logic                   taken_last;
+  logic [STATE_LINES-1:0] taken_position;
+  logic [STATE_LINES-1:0] head_position;
   logic                   head_valid;
   logic [LINE_BITS-1:0]   head_line;
   logic                   head_pop;
@@ -123,7 +125,9 @@ module cse_agent
     .taken_valid       (taken_valid),
     .taken_kind        (taken_kind),
     .taken_last        (taken_last),
+    .taken_position    (taken_position),
     .head_valid        (head_valid),
+    .head_position     (head_position),
     .head_pop          (head_pop),
     .head_discard      (head_discard),
     .head_to_state     (head_to_state),
@@ -150,7 +154,9 @@ module cse_agent
     .taken_valid       (taken_valid),
     .taken_kind        (taken_kind),
     .taken_last        (taken_last),
+    .taken_position    (taken_position),
     .head_valid        (head_valid),
+    .head_position     (head_position),
     .head_line         (head_line),
     .head_discard      (head_discard),
     .head_to_state     (head_to_state),

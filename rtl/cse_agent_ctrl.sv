@@ -33,7 +33,9 @@ module cse_agent_ctrl
   input  logic                    taken_valid,
   input  logic [1:0]              taken_kind,
   input  logic                    taken_last,
+  output logic [STATE_LINES-1:0]  taken_position,
   input  logic                    head_valid,
+  input  logic [STATE_LINES-1:0]  head_position,
   input  logic                    head_pop,
   output logic                    head_discard,
   output logic                    head_to_state,
@@ -62,16 +64,14 @@ module cse_agent_ctrl
   logic [LINE_INDEX_W-1:0] count_q;
 
   logic [STATE_LINES-1:0]  position;
+  logic [SHMEM_COUNT_W-1:0] shmem_count;
+  logic                    shmem_final;
+  logic                    stream_done;
 
-  logic [STATE_LINES-1:0]  taken_position;
-  logic                    taken_shmem_final;
-  logic                    taken_done;
-  logic [SHMEM_COUNT_W-1:0] taken_shmem_count;
-  logic                    taken_barrier;
-  logic                    taken_warp;
-  logic                    taken_shmem;
-  logic                    taken_good;
+  logic                    expect_barrier;
+  logic                    expect_warp;
   logic                    expect_shmem;
+  logic                    head_state;
   logic                    kind_good;
   logic                    order_error;
   logic                    short_error;
@@ -122,60 +122,58 @@ module cse_agent_ctrl
   end
 
   // Check each line in the cycle after the link takes it, by the stream
-  // position of the lines taken before it. Lines are taken, checked and
-  // stored in one order, and the check comes no later than the first cycle
-  // in which the line can stand at the head, so a line queued behind a
-  // full bank is judged at once.
-  assign taken_barrier = |taken_position[BARRIER_LINES-1:0];
-  assign taken_warp = |taken_position[STATE_LINES-1:BARRIER_LINES];
-  assign taken_shmem = ~|taken_position & ~taken_done;
+  // position of the lines taken before it. The check comes no later than the
+  // first cycle in which the line can stand at the head, so a line queued
+  // behind a full bank is judged at once.
+  assign expect_barrier = |position[BARRIER_LINES-1:0];
+  assign expect_warp = |position[STATE_LINES-1:BARRIER_LINES];
+  assign expect_shmem = ~|position & ~stream_done;
 
-  assign kind_good = (taken_barrier & (taken_kind == KIND_BARRIER))
-                   | (taken_warp & (taken_kind == KIND_WARP))
-                   | (taken_shmem & (taken_kind == KIND_SHMEM));
+  assign kind_good = (expect_barrier & (taken_kind == KIND_BARRIER))
+                   | (expect_warp & (taken_kind == KIND_WARP))
+                   | (expect_shmem & (taken_kind == KIND_SHMEM));
 
-  assign order_error = ~taken_done & ~kind_good;
-  assign short_error = taken_last & ~taken_shmem_final & ~taken_done;
-  assign long_error = taken_done | (taken_shmem_final & ~taken_last);
+  assign order_error = ~stream_done & ~kind_good;
+  assign short_error = taken_last & ~shmem_final & ~stream_done;
+  assign long_error = stream_done | (shmem_final & ~taken_last);
   assign line_error = order_error | short_error | long_error;
   assign stream_error = |error_q[ERR_LONG:ERR_ORDER];
   assign check = taken_valid & ~stream_error;
-  assign taken_good = check & ~line_error;
+  assign stream_error_next = stream_error | (check & line_error);
 
+  // Track the save stream position of the taken lines
   always_ff @(posedge clk) begin
     if (!rst_n || !save_active) begin
-      taken_position <= STATE_LINES'(1);
-      taken_shmem_count <= '0;
-      taken_shmem_final <= (SHMEM_LINES == 1);
-      taken_done <= 1'b0;
-    end else if (taken_good) begin
-      taken_position <= taken_position << 1;
-      if (taken_shmem) begin
-        taken_shmem_count <= taken_shmem_count + 1'b1;
-        taken_shmem_final <= (taken_shmem_count == SHMEM_COUNT_W'(SHMEM_LINES - 2));
-        taken_done <= taken_shmem_final;
+      position <= STATE_LINES'(1);
+      shmem_count <= '0;
+      shmem_final <= (SHMEM_LINES == 1);
+      stream_done <= 1'b0;
+    end else if (check && !line_error) begin
+      position <= position << 1;
+      if (expect_shmem) begin
+        shmem_count <= shmem_count + 1'b1;
+        shmem_final <= (shmem_count == SHMEM_COUNT_W'(SHMEM_LINES - 2));
+        stream_done <= shmem_final;
       end
     end
   end
 
-  // Route the head line by its own stream position. Once a line fails,
-  // discard every line held and every line after it, which also covers a
-  // line past the stream's end.
-  assign expect_shmem = ~|position;
+  assign taken_position = position;
+
+  // Route the head line by the position that its check gave it. Once a line
+  // fails, discard every line held and every line after it.
   assign head_discard = stream_error | (check & line_error);
-  assign head_to_state = ~head_discard & ~expect_shmem;
-  assign head_to_bank = ~head_discard & expect_shmem;
-  assign stream_error_next = stream_error | (check & line_error);
-  assign save_load = position & {STATE_LINES{head_valid & head_to_state}};
+  assign head_state = |head_position;
+  assign head_to_state = ~head_discard & head_state;
+  assign head_to_bank = ~head_discard & ~head_state;
+  assign save_load = head_position & {STATE_LINES{head_valid & head_to_state}};
   assign store = head_pop & ~head_discard;
 
-  // Track the save stream position
+  // Count the stored lines
   always_ff @(posedge clk) begin
     if (!rst_n || !save_active) begin
-      position <= STATE_LINES'(1);
       count_q <= '0;
     end else if (store) begin
-      position <= position << 1;
       count_q <= count_q + 1'b1;
     end
   end

@@ -20,7 +20,9 @@ module cse_agent_ingress
   output logic                 taken_valid,
   output logic [1:0]           taken_kind,
   output logic                 taken_last,
+  input  logic [STATE_LINES-1:0] taken_position,
   output logic                 head_valid,
+  output logic [STATE_LINES-1:0] head_position,
   output logic [LINE_BITS-1:0] head_line,
   input  logic                 head_discard,
   input  logic                 head_to_state,
@@ -40,6 +42,9 @@ module cse_agent_ingress
   logic                 read_pointer;
   logic [1:0]           entry_valid;
   logic [LINE_BITS-1:0] entry_data [2];
+  logic [STATE_LINES-1:0] entry_position [2];
+  logic                 taken_entry;
+  logic                 taken_here;
   logic [1:0]           level;
   logic [1:0]           level_next;
   logic                 ready_next;
@@ -67,10 +72,23 @@ module cse_agent_ingress
     else
       taken_valid <= push;
     if (push) begin
+      taken_entry <= write_pointer;
       taken_kind <= core_up_kind;
       taken_last <= core_up_last;
     end
   end
+
+  // Keep the stream position that the check gives each line with its entry,
+  // passing it straight to the head in the cycle of the check
+  for (genvar e = 0; e < 2; e++) begin : g_position
+    always_ff @(posedge clk) begin
+      if (taken_valid && (taken_entry == 1'(e)))
+        entry_position[e] <= taken_position;
+    end
+  end
+
+  assign taken_here = taken_valid & (taken_entry == read_pointer);
+  assign head_position = taken_here ? taken_position : entry_position[read_pointer];
 
   // Present the oldest entry
   assign head_valid = entry_valid[read_pointer] & save_active;
