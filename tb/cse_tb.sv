@@ -52,6 +52,7 @@ module cse_tb;
   int variant [AGENTS];
   int stop_at [AGENTS];
   int start_delay [AGENTS];
+  int wrong_kind_at [AGENTS];
   int up_gap [AGENTS];
   int dn_gap [AGENTS];
   int expect_source [AGENTS];
@@ -70,6 +71,9 @@ module cse_tb;
   int dn_bad_lines [AGENTS];
   bit fault_moved [AGENTS];
   int fault_cycle [AGENTS];
+  int ready_low_cycles [AGENTS];
+  int last_stall_cycle [AGENTS];
+  int quiesce_end_cycle [AGENTS];
   int save_lines_shown [AGENTS];
 
   // Memory port
@@ -166,6 +170,10 @@ module cse_tb;
   int failed_cycle;
   int late_bursts;
   int late_data_beats;
+  int strobed_beat_delay;
+  int failure_w_stalls;
+  int data_beats;
+  int data_gap_cycles;
 
   // Design under test
   sorotin_cse dut (
@@ -381,6 +389,7 @@ module cse_tb;
       .up_variant        (variant[core]),
       .up_stop_at        (stop_at[core]),
       .up_start_delay    (start_delay[core]),
+      .up_wrong_kind_at  (wrong_kind_at[core]),
       .up_gap_percent    (up_gap[core]),
       .dn_gap_percent    (dn_gap[core]),
       .expect_source     (expect_source[core]),
@@ -415,6 +424,9 @@ module cse_tb;
       .dn_bad_lines      (dn_bad_lines[core]),
       .fault_moved       (fault_moved[core]),
       .fault_cycle       (fault_cycle[core]),
+      .ready_low_cycles  (ready_low_cycles[core]),
+      .last_stall_cycle  (last_stall_cycle[core]),
+      .quiesce_end_cycle (quiesce_end_cycle[core]),
       .save_lines_shown  (save_lines_shown[core])
     );
     assign dn_shmem_moved[core] = dn_valid[core] && dn_ready[core] && restore[core] && dn_kind[core] == KIND_SHMEM;
@@ -545,6 +557,10 @@ module cse_tb;
     .failed_cycle          (failed_cycle),
     .late_bursts           (late_bursts),
     .late_data_beats       (late_data_beats),
+    .strobed_beat_delay    (strobed_beat_delay),
+    .failure_w_stalls      (failure_w_stalls),
+    .data_beats            (data_beats),
+    .data_gap_cycles       (data_gap_cycles),
     .headers_seen          (headers_seen),
     .header_faults         (header_faults),
     .headers_at_fall       (headers_at_fall)
@@ -859,6 +875,7 @@ module cse_tb;
       variant[core] = UP_NORMAL;
       stop_at[core] = -1;
       start_delay[core] = 0;
+      wrong_kind_at[core] = -1;
       up_gap[core] = 0;
       dn_gap[core] = 0;
     end
@@ -917,7 +934,7 @@ module cse_tb;
   task automatic save_start(input int seed, input string what);
     begin_command(0, seed);
     for (int core = 0; core < AGENTS; core++)
-      if (variant[core] != UP_NORMAL || shmem_lines[core] != SHMEM_LINES)
+      if (variant[core] != UP_NORMAL || shmem_lines[core] != SHMEM_LINES || wrong_kind_at[core] >= 0)
         check_wdata[core] = 0;
     note($sformatf("%s: save, seed %0d, base %h, table %h", what, seed, base_now, remap_now_word()));
     command(CMD_SAVE, 0, what);
@@ -994,6 +1011,7 @@ module cse_tb;
     context_good = 0;
     note($sformatf("%s: save failed as expected, STATUS %h, %0d empty beats, %0d bursts started after the failure with %0d data beats",
                    what, result, zero_strobe_beats, late_bursts, late_data_beats));
+    note_stop(what);
   endtask
 
   // Restore with the current table from the saved context
@@ -1071,6 +1089,17 @@ module cse_tb;
                      outstanding_reads));
     context_good = 0;
     note($sformatf("%s: aborted, STATUS %h", what, status));
+    if (status[ST_SAVE])
+      note_stop(what);
+  endtask
+
+  // Report the last strobed W beat after a failed save
+  task automatic note_stop(input string what);
+    if (strobed_beat_delay < 0)
+      note($sformatf("%s: no strobed W beat after the failure, %0d W stall cycles since", what, failure_w_stalls));
+    else
+      note($sformatf("%s: last strobed W beat first presented %0d cycles after the failure, %0d W stall cycles since",
+                     what, strobed_beat_delay, failure_w_stalls));
   endtask
 
   // Reference data cross-checks
@@ -1110,7 +1139,17 @@ module cse_tb;
     cores_default(1);
     run_save(1, "workload");
     $display("FIGURE save_cycles %0d", save_cycles);
+    check_data_gaps("workload");
     run_restore("workload");
+  endtask
+
+  // Expect a W beat in every cycle from the first data beat to the last, as the port is always ready
+  task automatic check_data_gaps(input string what);
+    note($sformatf("%s: %0d data beats, %0d idle W cycles between the first and the last", what, data_beats,
+                   data_gap_cycles));
+    u_check.note_data_gaps();
+    if (data_gap_cycles != 0)
+      fail($sformatf("%s: %0d idle W cycles between the first and the last data beat", what, data_gap_cycles));
   endtask
 
   // Remap: nonzero base, permuted save, restore with identity and reverse, table writes while busy. The fabric
@@ -1190,6 +1229,16 @@ module cse_tb;
     memory_default();
     run_refused_restore(0, "restore after SLVERR");
 
+    // SLVERR with the W channel stalled, so that strobed beats in flight wait on WREADY
+    cores_default(4);
+    w_stall = 30;
+    bresp_error_at = u_memory.data_bursts_written + 100;
+    error_code = 2'b10;
+    save_start(4, "SLVERR on a write, W channel stalled");
+    wait_idle(status, 60000, "SLVERR on a write, W channel stalled");
+    check_save_failed(status, 32'h30, "SLVERR on a write, W channel stalled");
+    memory_default();
+
     // SLVERR on the last data burst, once every burst has been granted: no final header
     cores_default(4);
     bresp_error_at = u_memory.data_bursts_written + AGENTS * SLOT_BURSTS - 1;
@@ -1258,6 +1307,16 @@ module cse_tb;
     wait_idle(status, 60000, "warp line as line 1");
     check_save_failed(status, 32'h10 | 32'hFF00, "warp line as line 1");
 
+    // Order error at a line that waits behind full banks: core 0 sends shared-memory line 512 as a warp line while
+    // every core offers a line in every cycle and the port is always ready
+    cores_default(6);
+    wrong_kind_at[0] = 512;
+    save_start(6, "core 0 sends line 512 as a warp line");
+    wait_idle(status, 60000, "line 512 as a warp line");
+    check_save_failed(status, 32'h10 | (32'h1 << 8), "line 512 as a warp line");
+    check_line_fault(0, "line 512 as a warp line");
+    run_refused_restore(0, "restore after the order error at line 512");
+
     // Each core alone sends lines after its final line; the others wait, so its fault comes first
     for (int core = 0; core < AGENTS; core++) begin
       cores_default(5);
@@ -1273,6 +1332,35 @@ module cse_tb;
     cores_default(2);
     run_save(2, "save after the errors");
     run_restore("restore after the errors");
+  endtask
+
+  // Cycles from a failing line's move to the fall of quiesce
+  localparam int FAULT_QUIESCE_CYCLES = 6;
+
+  // Check a faulty line that arrived with its agent's banks full, which shows as the core having waited for
+  // up_ready within the last burst's worth of lines. Ready may be low only in the cycle after the line moves, in
+  // which the agent checks it.
+  task automatic check_line_fault(input int core, input string what);
+    int waited;
+    int quiesce_cycles;
+    waited = fault_cycle[core] - last_stall_cycle[core];
+    quiesce_cycles = quiesce_end_cycle[core] - fault_cycle[core];
+    note($sformatf("%s: faulty line moved at cycle %0d, %0d cycles after the core last waited for up_ready", what,
+                   fault_cycle[core], waited));
+    note($sformatf("%s: up_ready low in %0d cycles from the second after it, quiesce low at the core %0d cycles after it",
+                   what, ready_low_cycles[core], quiesce_cycles));
+    if (!fault_moved[core] || last_stall_cycle[core] < 0 || waited > BURST_BEATS)
+      fail($sformatf("%s: the faulty line arrived %0d cycles after the core last waited, so the banks were not full",
+                     what, waited));
+    if (failed_cycle != fault_cycle[core])
+      fail($sformatf("%s: the save failed at cycle %0d, not at the faulty line at cycle %0d", what, failed_cycle,
+                     fault_cycle[core]));
+    if (ready_low_cycles[core] != 0)
+      fail($sformatf("%s: up_ready of core %0d low in %0d cycles from the second after its faulty line moved", what,
+                     core, ready_low_cycles[core]));
+    if (quiesce_cycles > FAULT_QUIESCE_CYCLES)
+      fail($sformatf("%s: quiesce fell %0d cycles after the faulty line crossed the link, over the %0d allowed", what,
+                     quiesce_cycles, FAULT_QUIESCE_CYCLES));
   endtask
 
   // Refusals: a context with one slot left active, a wrong slot number, an interrupted save

@@ -95,12 +95,16 @@ module cse_tb_axi_check
   output int                   failed_cycle,
   output int                   late_bursts,
   output int                   late_data_beats,
+  output int                   strobed_beat_delay,
+  output int                   failure_w_stalls,
+  output int                   data_beats,
+  output int                   data_gap_cycles,
   output logic [7:0]           headers_seen,
   output logic [7:0]           header_faults,
   output logic [7:0]           headers_at_fall
 );
 
-  // Bursts may still start this many cycles after a save fails
+  // Bursts may start, and strobed beats be presented, up to this many cycles after a save fails
   localparam int STOP_CYCLES = 8;
 
   typedef struct {
@@ -119,7 +123,15 @@ module cse_tb_axi_check
     logic [31:0]          strobe;
     logic                 last;
     int                   shown;
+    int                   taken;
   } beat_t;
+
+  // Cycles without a W beat between two data beats of a save
+  typedef struct {
+    int after_beat;
+    int cycles;
+    int stalls;
+  } gap_t;
 
   logic [23:0]          save_burst_list [SLOT_BURSTS];
   logic [23:0]          restore_burst_list [SLOT_BURSTS];
@@ -141,8 +153,11 @@ module cse_tb_axi_check
   logic [7:0] restore_levels_before;
   int     aw_start_cycle;
   int     aw_stalls_since_failure;
-  int     w_stalls_since_failure;
   int     w_start_cycle;
+  int     w_stalls;
+  int     last_data_cycle;
+  int     stalls_at_last_data;
+  gap_t   data_gaps[$];
   logic   quiesce_before;
 
   // Previous cycle, for the stability rules
@@ -202,9 +217,16 @@ module cse_tb_axi_check
     final_aw_cycle = -1;
     failed_cycle = -1;
     aw_stalls_since_failure = 0;
-    w_stalls_since_failure = 0;
     late_bursts = 0;
     late_data_beats = 0;
+    strobed_beat_delay = -1;
+    failure_w_stalls = 0;
+    data_beats = 0;
+    data_gap_cycles = 0;
+    w_stalls = 0;
+    last_data_cycle = -1;
+    stalls_at_last_data = 0;
+    data_gaps.delete();
     headers_seen = '0;
     header_faults = '0;
     headers_at_fall = '0;
@@ -276,6 +298,18 @@ module cse_tb_axi_check
                      write_order[index].beats));
     if (beat.strobe != '1 && beat.strobe != '0)
       fail($sformatf("partial write strobe %h", beat.strobe));
+
+    // Record each idle stretch between data beats
+    if (write_order[index].id < AGENTS) begin
+      if (last_data_cycle >= 0 && beat.taken > last_data_cycle + 1) begin
+        data_gaps.push_back('{after_beat: data_beats, cycles: beat.taken - last_data_cycle - 1,
+                              stalls: w_stalls - stalls_at_last_data});
+        data_gap_cycles += beat.taken - last_data_cycle - 1;
+      end
+      last_data_cycle = beat.taken;
+      stalls_at_last_data = w_stalls;
+      data_beats++;
+    end
     if (beat.strobe == '0) begin
       zero_strobe_beats++;
       write_order[index].zero = 1;
@@ -283,11 +317,13 @@ module cse_tb_axi_check
     end else begin
       if (write_order[index].zero)
         fail("data beat after a zero-strobe beat in one burst");
-      // Give data beats the reaction time that bursts get: from then on every beat carries zero strobes
+      // Hold strobed beats to the stop bound, each dated when first presented
+      if (failed_cycle >= 0 && beat.shown - failed_cycle > strobed_beat_delay)
+        strobed_beat_delay = beat.shown - failed_cycle;
       if (failed_cycle >= 0 && beat.shown > failed_cycle + STOP_CYCLES)
-        fail($sformatf("W beat %0d of the burst to slot %0d line %0d carries data %0d cycles after the save failed at cycle %0d, not counting WREADY stalls",
+        fail($sformatf("W beat %0d of the burst to slot %0d line %0d carries data, first presented %0d cycles after the save failed at cycle %0d, over the %0d allowed",
                        write_order[index].done, write_order[index].slot, write_order[index].row,
-                       beat.shown - failed_cycle, failed_cycle));
+                       beat.shown - failed_cycle, failed_cycle, STOP_CYCLES));
       if (write_order[index].late)
         late_data_beats++;
       if (write_order[index].id == HEADER_ID) begin
@@ -309,6 +345,13 @@ module cse_tb_axi_check
       end
     end
     write_order[index].done++;
+  endtask
+
+  // Report the idle stretches
+  task automatic note_data_gaps();
+    foreach (data_gaps[i])
+      $display("[%0t] cycle %0d axi: W idle for %0d cycles after data beat %0d of %0d, WREADY low in %0d of them",
+               $time, cycle, data_gaps[i].cycles, data_gaps[i].after_beat, data_beats, data_gaps[i].stalls);
   endtask
 
   // First failure of the command: an error response, a faulty up-link line, quiesce falling or a zero-strobe beat
@@ -556,19 +599,22 @@ module cse_tb_axi_check
       if (line_faults != '0 || (quiesce_before && !quiesce_level))
         note_failure();
 
-      // Transfers, each dated when first presented, less the fabric's stalls since the failure
+      // Date each transfer when first presented. An AW start leaves out the cycles since the failure in which the
+      // fabric held AWREADY low, and a W beat gets no such allowance.
       if (awvalid && !aw_hold)
         aw_start_cycle = cycle - aw_stalls_since_failure;
       if (wvalid && !w_hold)
-        w_start_cycle = cycle - w_stalls_since_failure;
+        w_start_cycle = cycle;
       if (failed_cycle >= 0 && awvalid && !awready)
         aw_stalls_since_failure++;
+      if (wvalid && !wready)
+        w_stalls++;
       if (failed_cycle >= 0 && wvalid && !wready)
-        w_stalls_since_failure++;
+        failure_w_stalls++;
       if (awvalid && awready)
         take_aw();
       if (wvalid && wready)
-        take_beat('{data: wdata, strobe: wstrb, last: wlast, shown: w_start_cycle});
+        take_beat('{data: wdata, strobe: wstrb, last: wlast, shown: w_start_cycle, taken: cycle});
       if (bvalid && bready)
         take_b();
       if (arvalid && arready)

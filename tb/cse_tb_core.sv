@@ -18,6 +18,7 @@ module cse_tb_core
   input  int                   up_variant,
   input  int                   up_stop_at,
   input  int                   up_start_delay,
+  input  int                   up_wrong_kind_at,
   input  int                   up_gap_percent,
   input  int                   dn_gap_percent,
   input  int                   expect_source,
@@ -56,6 +57,9 @@ module cse_tb_core
   output int                   dn_bad_lines,
   output bit                   fault_moved,
   output int                   fault_cycle,
+  output int                   ready_low_cycles,
+  output int                   last_stall_cycle,
+  output int                   quiesce_end_cycle,
   output int                   save_lines_shown
 );
 
@@ -114,6 +118,9 @@ module cse_tb_core
     dn_bad_lines = 0;
     fault_moved = 0;
     fault_cycle = -1;
+    ready_low_cycles = 0;
+    last_stall_cycle = -1;
+    quiesce_end_cycle = -1;
     in_save = 0;
     committed = 0;
     in_restore = 0;
@@ -169,6 +176,8 @@ module cse_tb_core
     kind = (up_variant == UP_KIND3 && pos == 5) ? 2'd3
          : (up_variant == UP_WARP_EARLY && pos == 1) ? KIND_WARP
          : line_kind(index);
+    if (pos == up_wrong_kind_at)
+      kind = kind == KIND_WARP ? KIND_SHMEM : KIND_WARP;
     last = pos == STATE_LINES + up_shmem_lines - 1;
     up_valid <= 1;
     up_data <= line_data(core_id, index, seed);
@@ -182,6 +191,8 @@ module cse_tb_core
   always @(posedge clk) begin
     cycle <= cycle + 1;
     if (!quiesce) begin
+      if (in_save)
+        quiesce_end_cycle <= cycle;
       up_valid <= 0;
       up_last <= 0;
       up_bad <= 0;
@@ -198,6 +209,9 @@ module cse_tb_core
         up_finished <= 0;
         fault_moved <= 0;
         fault_cycle <= -1;
+        ready_low_cycles <= 0;
+        last_stall_cycle <= -1;
+        quiesce_end_cycle <= -1;
         position = 0;
         quiesce_wait = quiesce_delay >= 0 ? quiesce_delay : next_random(64);
       end
@@ -225,6 +239,12 @@ module cse_tb_core
         last_commit_cycle <= cycle;
         start_wait = up_start_delay;
       end
+
+      // Track waits before a faulty line, and low ready from the second cycle after it
+      if (up_valid && !up_ready && !fault_moved)
+        last_stall_cycle <= cycle;
+      if (committed && fault_moved && cycle > fault_cycle + 1 && !up_ready)
+        ready_low_cycles <= ready_low_cycles + 1;
 
       // Move the current line
       if (up_valid && up_ready) begin
