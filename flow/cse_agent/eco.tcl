@@ -266,8 +266,52 @@ for {set round 1} {1} {incr round} {
   # The end of an incremental route is given no congestion report file: from
   # the second round on, the router wrote the report under a corrupted name.
   global_route -end_incremental
-  detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc_$round.rpt \
-    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+
+  # Route, and route the cells of pins without access afresh
+  # A single delay cell can take the access point of a neighbour's pin on a net
+  # that the round did not touch (DRT-1231 on snapshot flops beside new cells).
+  # Every signal net of each such pin's cell is then routed afresh and the
+  # router runs again.
+  set attempt 0
+  while {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc_$round.rpt \
+                   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1} message]} {
+    incr attempt
+    set stem [expr {[info exists ::env(RUN_LOG_NAME_STEM)] ? $::env(RUN_LOG_NAME_STEM) : "6_eco"}]
+    set log [open $::env(LOG_DIR)/$stem.log]
+    set text [read $log]
+    close $log
+    set pins {}
+    foreach {line pin_name} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+      if {[lsearch -exact $pins $pin_name] < 0} { lappend pins $pin_name }
+    }
+    if {$attempt > 4 || [llength $pins] == 0} {
+      utl::error FLW 987 "round $round: detailed route failed after $attempt attempts: $message"
+    }
+    global_route -start_incremental
+    foreach pin_name $pins {
+      set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
+      set inst [$block findInst $inst_name]
+      if {$inst == "NULL"} {
+        set inst [$block findInst [string map {\\ {}} $inst_name]]
+      }
+      if {$inst == "NULL"} {
+        utl::error FLW 988 "round $round: no instance $inst_name for the pin without access"
+      }
+      set cleared 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net == "NULL" || [$net isSpecial]} continue
+        if {[[$iterm getMTerm] getSigType] == "CLOCK"} continue
+        set wire [$net getWire]
+        if {$wire != "NULL"} {
+          odb::dbWire_destroy $wire
+          incr cleared
+        }
+      }
+      puts "ECO: round $round, $pin_name without access: $cleared nets of its cell routed afresh, attempt [expr {$attempt + 1}]"
+    }
+    global_route -end_incremental
+  }
 
 
   # Fill the rows and connect the supplies
