@@ -182,14 +182,16 @@ module cse_regs
     .q   (status_taken_core)
   );
 
-  // Capture the held word on each flip of the synchronized toggle. A core
-  // reset clears both sides to their reset word, through the reference
-  // side's immediate view of it; the reference reset leaves the copy
-  // running, so STATUS keeps showing a command that runs across it.
+  // Capture the held word on each flip of the synchronized toggle. Until the
+  // core reset has been released, which takes running core clock edges, the
+  // core side's word and toggle may still hold their power-up values, so the
+  // reference side keeps the reset word and takes nothing. The reference reset
+  // leaves the copy running, so STATUS keeps showing a command that runs
+  // across it.
   assign status_take = status_toggle_ref != status_taken;
 
   always_ff @(posedge clk_ref) begin
-    if (!core_reset_view_n) begin
+    if (!core_reset_view_n || !core_ready_ref) begin
       status_ref <= '0;
       status_taken <= 1'b0;
     end else if (status_take) begin
