@@ -19,14 +19,14 @@ reason = "hold ECO on the routed partition: HB1xp67 delay cells named eco_hold* 
 
 # ECO targets
 # Hold keeps the 5 ps that the ECO repairs to at the fast corner, and setup
-# keeps the start's 10.77 ps.
+# keeps the start's 9.21 ps (sign-off's slack check on run r20's routed base).
 [[goal]]
 figure = "hold_slack_ns"
 min = 0.005
 
 [[goal]]
 figure = "setup_slack_ns"
-min = 0.01077
+min = 0.009208
 
 [[mode]]
 name = "func"
