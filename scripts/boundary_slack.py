@@ -24,6 +24,10 @@ CLOCK = "clk_core"
 CHECKS = {"setup": "slow", "hold": "fast"}
 PIN_HEADER = ["instance", "port", "direction", "state", "arrival_ps", "required_ps", "slack_ps", "leaf_pin"]
 ARRIVAL_HEADER = ["pin", "cell", "edge", "early_ps", "late_ps", "clocks"]
+CLOCK_OUT_HEADER = ["pin", "early_ps", "late_ps"]
+# Columns 0 and 1 (agents 0, 1, 4 and 5) lie west of the die centre
+COLUMNS = 4
+WEST_COLUMNS = (0, 1)
 TIMEOUT_S = 1800
 
 
@@ -89,13 +93,33 @@ def read_table(path, header):
     return rows
 
 
+def layout_inputs(build, level, variant, corner):
+    """A level's final netlist and parasitics in a build, as make flatchecks reads them."""
+    signoff = os.path.join(build, "signoff", level)
+    flow = os.path.join(build, level, "results/asap7", level, variant)
+    if level == DESIGN and os.path.isfile(os.path.join(signoff, "layout/final.v")):
+        netlist = os.path.join(signoff, "layout/final.v")
+        code = flat_timing.CORNERS[corner]
+        candidates = [os.path.join(signoff, "parasitics", name + ".spef") for name in (code, corner, code.lower())]
+        spef = next((path for path in candidates if os.path.isfile(path)), candidates[0])
+    else:
+        netlist = os.path.join(flow, "6_final.v")
+        spef = os.path.join(flow, "6_final.spef")
+    for path in (netlist, spef):
+        if not os.path.isfile(path):
+            raise InputError(f"{path} not found")
+    return netlist, spef
+
+
 def mean_latencies(path, instances):
-    """Mean clock arrival at each partition's flops, each flop midway between early and late, as mean_clock_arrival takes it."""
-    sums = {instance: [0.0, 0] for instance in instances}
+    """Mean clock arrival at the flops of each partition and of the top, as mean_clock_arrival takes it."""
+    sums = {instance: [0.0, 0] for instance in list(instances) + [DESIGN]}
     for row in read_table(path, ARRIVAL_HEADER):
         instance = row["pin"].split("/", 1)[0]
+        if instance not in sums:
+            instance = DESIGN
         # The banks are macros, which the budgets' mean leaves out
-        if instance not in sums or row["early_ps"] == "-" or "_ASAP7_" not in row["cell"]:
+        if row["early_ps"] == "-" or "_ASAP7_" not in row["cell"]:
             continue
         try:
             sums[instance][0] += (float(row["early_ps"]) + float(row["late_ps"])) / 2
@@ -108,6 +132,15 @@ def mean_latencies(path, instances):
             raise InputError(f"{path}: no flop clock pin of {instance}")
         means[instance] = total / count
     return means
+
+
+def forwarded_clock(path):
+    """Arrival at the clk_core_out pin, midway between early and late."""
+    rows = read_table(path, CLOCK_OUT_HEADER)
+    try:
+        return (float(rows[0]["early_ps"]) + float(rows[0]["late_ps"])) / 2
+    except ValueError:
+        raise InputError(f"{path}: cannot read the arrival at {rows[0]['pin']}") from None
 
 
 def run_session(check, corner, libs, netlists, spefs, instances, out):
@@ -241,20 +274,59 @@ def rst_table(rows, run):
     return "\n".join(lines)
 
 
+def column_groups(instances):
+    west = [instance for instance in instances if int(instance.removeprefix("u_agent")) % COLUMNS in WEST_COLUMNS]
+    return [west, [instance for instance in instances if instance not in west]]
+
+
+def group_name(members):
+    numbers = [instance.removeprefix("u_agent") for instance in members]
+    columns = sorted({int(number) % COLUMNS for number in numbers})
+    return (f"Agents {', '.join(numbers[:-1])} and {numbers[-1]} "
+            f"(columns {', '.join(str(column) for column in columns[:-1])} and {columns[-1]})")
+
+
+def clock_table(means, forwarded, instances, run):
+    """Mean flop clock arrival after clk_core_out, by partition group and for the top's own flops."""
+    lines = [
+        f".. list-table:: Mean flop clock arrival after ``clk_core_out``, run ``{run}``",
+        "   :header-rows: 1",
+        "",
+        "   * - Registers",
+        "     - SS",
+        "     - FF",
+    ]
+    for members in column_groups(instances):
+        lines.append(f"   * - {group_name(members)}")
+        for check in CHECKS:
+            offsets = [means[check][instance] - forwarded[check] for instance in members]
+            lines.append(f"     - {min(offsets):.1f} to {max(offsets):.1f} ps")
+    lines.append("   * - The top's own flops, which hold the memory port registers")
+    for check in CHECKS:
+        lines.append(f"     - {means[check][DESIGN] - forwarded[check]:.1f} ps")
+    return "\n".join(lines) + "\n"
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", action="append", default=[], metavar="LEVEL=PATH")
     parser.add_argument("--spef", action="append", default=[], metavar="LEVEL=PATH",
                         help="parasitics for both corners")
+    parser.add_argument("--build", default=os.path.join(ROOT, "build"),
+                        help="build folder whose final layouts are read (default: build/)")
+    parser.add_argument("--agent-variant", default="eco")
+    parser.add_argument("--top-variant", default="eco")
     parser.add_argument("--config", default=CONFIG, help="partition sign-off configuration with the port budgets")
-    parser.add_argument("--out", default=os.path.join(ROOT, "build/flatchecks/boundary"))
+    parser.add_argument("--out", default=None, help="default: BUILD/flatchecks/boundary")
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--reuse", action="store_true", help="read the sessions already in --out, time nothing")
     parser.add_argument("--run", default="", help="run name for the table's caption")
     parser.add_argument("--rst", action="store_true", help="print the table as reStructuredText")
     args = parser.parse_args()
+    args.out = args.out or os.path.join(args.build, "flatchecks/boundary")
     os.makedirs(args.out, exist_ok=True)
     instances = flat_timing.DESIGNS[DESIGN]["cse_agent"]
+    variants = {DESIGN: args.top_variant, "cse_agent": args.agent_variant}
 
     try:
         groups, period, uncertainty = load_config(args.config)
@@ -274,7 +346,10 @@ def main():
                 files = []
                 parasitics = []
                 for level in (DESIGN, "cse_agent"):
-                    netlist, spef = flat_timing.level_inputs(level, corner, netlists, spefs)
+                    if level in netlists:
+                        netlist, spef = flat_timing.level_inputs(level, corner, netlists, spefs)
+                    else:
+                        netlist, spef = layout_inputs(args.build, level, variants[level], corner)
                     files.append(netlist)
                     parasitics += [spef, "-"] if level == DESIGN else [item for instance in instances
                                                                         for item in (spef, instance)]
@@ -316,14 +391,18 @@ def main():
                 for check, folder in folders.items()}
         means = {check: mean_latencies(os.path.join(folder, "arrivals.tsv"), instances)
                  for check, folder in folders.items()}
+        forwarded = {check: forwarded_clock(os.path.join(folder, "clock_out.tsv"))
+                     for check, folder in folders.items()}
         rows, outside = summarize(pins, groups, means, period, uncertainty)
     except InputError as error:
         print(f"BOUNDARY SLACK FAIL: {error}")
         return 1
 
-    for instance in instances:
-        print(f"{instance}: mean flop clock arrival {means['setup'][instance]:.1f} ps at SS, "
-              f"{means['hold'][instance]:.1f} ps at FF")
+    print(f"clk_core_out: clock arrival {forwarded['setup']:.1f} ps at SS, {forwarded['hold']:.1f} ps at FF")
+    for instance in instances + [DESIGN]:
+        setup, hold = (means[check][instance] for check in CHECKS)
+        print(f"{instance}: mean flop clock arrival {setup:.1f} ps at SS, {hold:.1f} ps at FF, "
+              f"{setup - forwarded['setup']:.1f} and {hold - forwarded['hold']:.1f} ps after clk_core_out")
     if outside:
         print(f"Ports in no group (not reported): {', '.join(outside)}")
     print(f"{'group':10} {'dir':4} {'pins':>5} {'min/max':>9}  {'check':5} {'top':>8} {'partition':>9} {'flat':>8}  worst")
@@ -343,12 +422,18 @@ def main():
                         handle.write(f"{name}\t{direction}\t{row['pins']}\t{check}\t{label}\t{entry[0]:.1f}\t{entry[1]}\n")
                         negative += entry[0] < 0
 
-    table = rst_table(rows, args.run or os.path.basename(os.path.normpath(args.out)))
+    run = args.run or os.path.basename(os.path.normpath(args.out))
+    table = rst_table(rows, run)
     with open(os.path.join(args.out, "boundary_slack.rst"), "w") as handle:
         handle.write(table)
+    arrivals = clock_table(means, forwarded, instances, run)
+    with open(os.path.join(args.out, "clock_arrival.rst"), "w") as handle:
+        handle.write(arrivals)
     if args.rst:
         print()
         print(table, end="")
+        print()
+        print(arrivals, end="")
     print(f"BOUNDARY SLACK DONE: {len(rows)} port groups, {negative} negative figures, tables in {args.out}")
     return 0
 

@@ -126,4 +126,30 @@ foreach instance $::env(FLAT_INSTANCES) {
 close $report
 puts "RESULT boundary pins timed [dict get $counts timed], constant [dict get $counts constant],\
  untimed [dict get $counts untimed]"
+
+# Write the clock's arrival at the forwarded clock pin
+# At the port the generated clock clk_core_out carries the arrival, at the
+# driver's output clk_core itself, so both names are taken.
+set forwarded [get_ports -quiet clk_core_out]
+if {[llength $forwarded] != 1} { fail "no port clk_core_out" }
+set vertex [lindex [[sta::get_port_pin $forwarded] vertices] 0]
+set times {}
+foreach path_side {min max} {
+    set paths [$vertex path_iterator rise $path_side]
+    while {[$paths has_next]} {
+        set path [$paths next]
+        if {[regexp " ($clock|clk_core_out) \\^ \\(clock prop" [$path tag]]} {
+            lappend times [expr {[$path arrival] - [[sta::find_clock $clock] time rise]}]
+        }
+    }
+    $paths finish
+}
+if {![llength $times]} { fail "$clock has no arrival at clk_core_out" }
+set early [expr {[tcl::mathfunc::min {*}$times] * 1e12}]
+set late [expr {[tcl::mathfunc::max {*}$times] * 1e12}]
+set output [open $out/clock_out.tsv w]
+puts $output "pin\tearly_ps\tlate_ps"
+puts $output [format "clk_core_out\t%.2f\t%.2f" $early $late]
+close $output
+puts [format "RESULT %s at clk_core_out early %.1f ps, late %.1f ps" $clock $early $late]
 puts "BOUNDARY DONE"

@@ -2,7 +2,7 @@
 """Floorplan check of the placed Sorotin-CSE top level.
 
 Run it inside OpenROAD:
-    openroad -python -exit scripts/check_top_floorplan.py [--odb DATABASE] [--config CONFIG]
+    openroad -python -exit scripts/check_top_floorplan.py [--odb DATABASE] [--config CONFIG] [--rst RUN]
 TOP_ODB also names another database (default: the placed database).
 """
 
@@ -84,12 +84,13 @@ def placed(inst, shape):
     return (x + shape[0], y + shape[1], x + shape[2], y + shape[3])
 
 
-# Arguments: --odb DATABASE and --config CONFIG override TOP_ODB and the defaults
+# Arguments: --odb DATABASE and --config CONFIG override TOP_ODB and the defaults,
+# and --rst RUN also prints the hand-off's floorplan figures and pin table
 arguments = sys.argv[1:]
 options = {}
 while arguments:
     flag = arguments.pop(0)
-    if flag not in ("--odb", "--config") or not arguments:
+    if flag not in ("--odb", "--config", "--rst") or not arguments:
         print(f"FLOORPLAN FAIL: unknown or incomplete argument {flag}", flush=True)
         sys.exit(1)
     options[flag] = arguments.pop(0)
@@ -387,6 +388,151 @@ for net in block.getNets():
                 fail("layers", f"signal net {net.getName()} uses {layer.getName()}")
                 break
 note(f"signals up to {TOP_LAYER}, M8 and M9 for supplies")
+
+
+def span(values):
+    return f"{um(min(values)):.1f} to {um(max(values)):.1f} um"
+
+
+def corridors(layer):
+    """The y spans in which the keep-out's obstructions leave the band east of the PLL open from end to end."""
+    band = (pll_box[2], region[1], region[2], region[3])
+    covers = [rect(o.getBBox()) for o in block.getObstructions()
+              if o.getBBox().getTechLayer().getName() == layer and overlaps(rect(o.getBBox()), band)]
+    edges = sorted({band[1], band[3]} | {c[1] for c in covers if band[1] < c[1] < band[3]}
+                   | {c[3] for c in covers if band[1] < c[3] < band[3]})
+    found = []
+    for low, high in zip(edges, edges[1:]):
+        middle = (low + high) / 2
+        if any(c[1] <= middle <= c[3] and c[0] < band[2] and c[2] > band[0] for c in covers):
+            continue
+        if found and found[-1][1] == low:
+            found[-1] = (found[-1][0], high)
+        else:
+            found.append((low, high))
+    return found
+
+
+def handoff_tables(run):
+    """Floorplan figures and the pin table of the integration notes, from this database."""
+    if len(agents) != 8 or region is None:
+        print("FLOORPLAN FAIL: the hand-off figures need eight partitions and the PLL keep-out", flush=True)
+        sys.exit(1)
+    width, height = um(die[2] - die[0]), um(die[3] - die[1])
+    print(f"Die {width:.1f} x {height:.1f} um = {width * height:,.0f} um2 (run {run})")
+    print(f"PLL lower-left corner ({um(pll_box[0] - die[0]):.3f}, {um(pll_box[1] - die[1]):.3f}) um, keep-out "
+          f"({um(region[0]):.3f}, {um(region[1]):.3f}) to ({um(region[2]):.3f}, {um(region[3]):.3f}) um")
+    for layer in KEEPOUT_LAYERS:
+        for low, high in corridors(layer):
+            print(f"Corridor east of the PLL open on {layer}: y = {um(low):.3f} to {um(high):.3f} um")
+
+    # Gather the pins of each row of the table
+    rows = {key: [] for key in ("north", "south", "wide", "axi", "reference", "test")}
+    for bterm in block.getBTerms():
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        name = bterm.getName()
+        box = bterm.getBPins()[0].getBoxes()[0]
+        # Each pin as name, layer, x and y of its centre, and its core's number
+        found = re.match(r"^core(\d)_", name)
+        entry = (name, box.getTechLayer().getName(), (box.xMin() + box.xMax()) // 2 - die[0],
+                 (box.yMin() + box.yMax()) // 2 - die[1], int(found.group(1)) if found else None)
+        if found:
+            rows["north" if entry[4] < 4 else "south"].append(entry)
+        elif re.match(r"^axi_(wdata|wstrb)\b", name):
+            rows["wide"].append(entry)
+        elif name.startswith("axi_"):
+            rows["axi"].append(entry)
+        elif re.match(r"^(clk_ref|rst_ref_n|reg_)", name):
+            rows["reference"].append(entry)
+        elif WEST_PORTS.match(name):
+            rows["test"].append(entry)
+        else:
+            print(f"FLOORPLAN FAIL: pin {name} belongs to no row of the table", flush=True)
+            sys.exit(1)
+    if any(not pins for pins in rows.values()):
+        print(f"FLOORPLAN FAIL: no pin in rows {[key for key, pins in rows.items() if not pins]}", flush=True)
+        sys.exit(1)
+
+    def layers(pins):
+        return ", ".join(sorted({pin[1] for pin in pins}))
+
+    # Describe the core links by their offset from each partition
+    origin = rect(agents[0].getBBox())[0]
+    offsets = {number: rect(agents[number].getBBox())[0] - origin for number in range(4)}
+    steps = {offsets[number] - offsets[number - 1] for number in range(1, 4)}
+    counts = {number: sum(1 for pin in rows["north"] + rows["south"] if pin[4] == number) for number in range(8)}
+    north = {number: sorted(pin[2] - offsets[number] for pin in rows["north"] if pin[4] == number)
+             for number in range(4)}
+    south = {number: sorted(pin[2] for pin in rows["south"] if pin[4] == number) for number in range(4, 8)}
+    if len(set(counts.values())) != 1:
+        print(f"FLOORPLAN FAIL: the core links have different pin counts {counts}", flush=True)
+        sys.exit(1)
+    if len(steps) == 1 and len({tuple(xs) for xs in north.values()}) == 1:
+        north_text = (f"Straight above each partition's own pin, core ``N`` at x = {span(north[0])} plus ``N`` x "
+                      f"{um(steps.pop()):.3f} um")
+    else:
+        north_text = "Straight above each partition's own pin, " + ", ".join(
+            f"core {number} at x = {span([x + offsets[number] for x in xs])}" for number, xs in north.items())
+    if all(south[number] == sorted(x + offsets[number - 4] for x in north[number - 4]) for number in south):
+        south_text = "Straight below each partition's own pin, core ``N`` at the x of core ``N`` - 4"
+    else:
+        south_text = "Straight below each partition's own pin, " + ", ".join(
+            f"core {number} at x = {span(xs)}" for number, xs in south.items())
+
+    # Describe the memory port by what it crosses
+    over = []
+    for number in (7, 3):
+        box = rect(agents[number].getBBox())
+        ys = [pin[3] for pin in rows["wide"] if box[1] <= pin[3] + die[1] <= box[3]]
+        over.append((number, ys))
+    if sum(len(ys) for number, ys in over) != len(rows["wide"]) or len({len(ys) for number, ys in over}) != 1:
+        print("FLOORPLAN FAIL: the W data and strobe pins are not shared evenly over the east partitions", flush=True)
+        sys.exit(1)
+    wide_text = (f"{len(over[0][1])} over each east partition, on its free reserved M6 tracks ("
+                 + ", ".join(f"y = {span(ys)} over ``u_agent{number}``" for number, ys in over) + ")")
+    spine = (max(rect(agents[n].getBBox())[3] for n in range(4, 8)),
+             min(rect(agents[n].getBBox())[1] for n in range(4)))
+    axi_ys = [pin[3] for pin in rows["axi"]]
+    inside = all(spine[0] <= y + die[1] <= spine[1] for y in axi_ys)
+    axi_text = f"{'In the spine' if inside else 'Partly over the partitions'}, y = {span(axi_ys)}"
+
+    def west_text(pins):
+        ys = [pin[3] for pin in pins]
+        if min(ys) + die[1] >= region[3]:
+            where = "North of the PLL keep-out"
+        elif max(ys) + die[1] <= region[1]:
+            where = "South of the PLL keep-out"
+        else:
+            where = "Beside the PLL keep-out"
+        return f"{where}, y = {span(ys)}"
+
+    table = [
+        ("North", "``core0_*`` to ``core3_*``", f"4 x {counts[0]}", layers(rows["north"]), north_text),
+        ("South", "``core4_*`` to ``core7_*``", f"4 x {counts[4]}", layers(rows["south"]), south_text),
+        ("East", "``axi_wdata``, ``axi_wstrb``", str(len(rows["wide"])), layers(rows["wide"]), wide_text),
+        ("East", "Every other ``axi_*`` port", str(len(rows["axi"])), layers(rows["axi"]), axi_text),
+        ("West", "``clk_ref``, ``rst_ref_n``, ``reg_*``", str(len(rows["reference"])), layers(rows["reference"]),
+         west_text(rows["reference"])),
+        ("West", "``rst_n``, ``test_clk``, ``test_mode``, ``scan_en``, ``clk_core_out``, ``scan_in[35:0]``, "
+                 "``scan_out[35:0]``", str(len(rows["test"])), layers(rows["test"]), west_text(rows["test"])),
+    ]
+    print()
+    print(f".. list-table:: Pins of run ``{run}``, from the block's lower-left corner")
+    print("   :header-rows: 1")
+    print("   :widths: 9 31 9 9 42")
+    print()
+    print("   * - Edge\n     - Ports\n     - Pins\n     - Layer\n     - Placement")
+    for row in table:
+        print(f"   * - {row[0]}")
+        for cell in row[1:]:
+            print(f"     - {cell}")
+    print(flush=True)
+
+
+if "--rst" in options:
+    print("== hand-off figures", flush=True)
+    handoff_tables(options["--rst"])
 
 if failures:
     print(f"FLOORPLAN FAIL: {len(failures)} problems", flush=True)

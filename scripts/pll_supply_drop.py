@@ -4,14 +4,17 @@
 import argparse
 import csv
 import gzip
+import json
 import os
 import re
 import sys
 import tomllib
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-IR_DIR = "build/signoff/sorotin_cse/ir"
+IR_DIR = "signoff/sorotin_cse/ir"
 CONFIG = "signoff/sorotin_cse.toml"
+# Sign-off folders whose drop the hand-off table lists, partition first
+LEVELS = [("Partition", "signoff/cse_agent_eco"), ("Top", "signoff/sorotin_cse")]
 TYPICAL_LIB = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                            "platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz")
 INSTANCE = "u_pll"
@@ -25,13 +28,13 @@ class InputError(Exception):
     pass
 
 
-def supply_volts(config):
-    """The PLL supply as signoff solves it: the config's power.volts, else the typical corner's nom_voltage."""
+def supply_volts(config, net=POWER):
+    """A supply as signoff solves it: the config's power.volts, else the typical corner's nom_voltage."""
     if os.path.isfile(config):
         with open(config, "rb") as handle:
             given = tomllib.load(handle).get("power", {}).get("volts", {})
-        if POWER in given:
-            return float(given[POWER]), f"volts.{POWER} in {config}"
+        if net in given:
+            return float(given[net]), f"volts.{net} in {config}"
     if not os.path.isfile(TYPICAL_LIB):
         raise InputError(f"{TYPICAL_LIB} not found")
     with gzip.open(TYPICAL_LIB, "rt") as handle:
@@ -71,12 +74,71 @@ def pin_voltages(path):
     return found
 
 
+def read_report(folder):
+    path = os.path.join(folder, "report.json")
+    if not os.path.isfile(path):
+        raise InputError(f"{path} not found (sign-off has not run there)")
+    with open(path) as handle:
+        return json.load(handle), path
+
+
+def level_drops(folder):
+    """(net, drop %, limit %) of each supply from a sign-off report's ir check."""
+    report, path = read_report(folder)
+    check = report.get("checks", {}).get("ir")
+    if check is None or check.get("status") != "pass":
+        raise InputError(f"{path}: the ir check did not pass ({check.get('status') if check else 'not run'})")
+    drops = []
+    for item in check.get("items", []):
+        if not item["name"].startswith("drop/"):
+            continue
+        match = re.match(r"^([\d.eE+-]+) % \(at most ([\d.eE+-]+)\)", item["text"])
+        if not match:
+            raise InputError(f"{path}: cannot read the drop of {item['name']} from '{item['text']}'")
+        drops.append((item["name"].split("/", 1)[1], float(match.group(1)), float(match.group(2))))
+    if not drops:
+        raise InputError(f"{path}: the ir check holds no drop")
+    return drops, path
+
+
+def power_figure(folder):
+    report, path = read_report(folder)
+    value = report.get("figures", {}).get("power_mw")
+    if value is None:
+        raise InputError(f"{path}: no power_mw figure")
+    return float(value["value"] if isinstance(value, dict) else value), path
+
+
+def drop_table(build, run, share, limit):
+    """The hand-off table of static drop, both levels from sign-off and the PLL's pins from this script."""
+    lines = [
+        f".. list-table:: Static drop, sign-off's solver fed at the bumps, run ``{run}``",
+        "   :header-rows: 1",
+        "",
+        "   * - Level and net",
+        "     - Share",
+        "     - Measured",
+    ]
+    for level, folder in LEVELS:
+        drops, path = level_drops(os.path.join(build, folder))
+        print(f"Read the drop of {', '.join(net for net, *rest in drops)} from {path}")
+        for net, value, bar in drops:
+            lines += [f"   * - {level}, ``{net}``", f"     - {bar:g}%", f"     - {value:.2f}%"]
+    lines += [f"   * - PLL pins, ``{POWER}`` drop plus ``{GROUND}`` bounce",
+              f"     - {limit:g}%", f"     - {share:.2f}%"]
+    return "\n".join(lines) + "\n"
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--ir", default=os.path.join(ROOT, IR_DIR), help="folder with NET.voltage.csv")
+    parser.add_argument("--build", default=os.path.join(ROOT, "build"), help="build folder (default: build/)")
+    parser.add_argument("--ir", default=None, help="folder with NET.voltage.csv (default: BUILD/" + IR_DIR + ")")
     parser.add_argument("--config", default=os.path.join(ROOT, CONFIG))
     parser.add_argument("--limit-pct", type=float, default=LIMIT_PCT)
+    parser.add_argument("--rst", metavar="RUN", help="also print the power and the static drop of both levels "
+                                                    "for the hand-off, with RUN in the caption")
     args = parser.parse_args()
+    args.ir = args.ir or os.path.join(args.build, IR_DIR)
 
     try:
         volts, source = supply_volts(args.config)
@@ -101,6 +163,19 @@ def main():
 
     share = 100 * (drop + bounce) / volts
     print(f"Drop plus bounce {(drop + bounce) * 1e3:.2f} mV, {share:.2f}% of {volts:g} V, limit {args.limit_pct:g}%")
+
+    # Print the hand-off figures of both levels
+    if args.rst:
+        try:
+            milliwatts, path = power_figure(os.path.join(args.build, "signoff/sorotin_cse"))
+            core, source = supply_volts(args.config, "VDD")
+            print(f"Power {milliwatts:.1f} mW from {path}, about {milliwatts / core:.0f} mA at {core:g} V ({source})")
+            table = drop_table(args.build, args.rst, share, args.limit_pct)
+        except (InputError, OSError, KeyError, ValueError, json.JSONDecodeError) as error:
+            print(f"PLL SUPPLY DROP FAIL: {error}")
+            return 1
+        print()
+        print(table)
     if share > args.limit_pct:
         print(f"PLL SUPPLY DROP FAIL: {share:.2f}% over {args.limit_pct:g}%")
         return 1
