@@ -88,8 +88,10 @@ They are the budget SDC of the hand-off. Both place their port delays with the
 sign-off's ``at_mean_arrival`` helper, which ``/opt/signoff/sdc.tcl`` defines,
 so that the delays follow the built tree. A session that reads them must
 therefore source that helper and read the partition's routed layout first, as
-sign-off does. The partition's hand-off views do not yet include a copy of
-either file.
+sign-off does. The partition's hand-off views carry both modes written
+resolved on its final layout (``cse_agent_func.sdc`` and
+``cse_agent_shift.sdc``), with every port delay counted from its reference
+register, so a session that reads the views needs no helper.
 
 Boundary slack in the flat run
 ------------------------------
@@ -124,13 +126,16 @@ Run it from the project's root, with two threads:
 
 .. code-block:: sh
 
-   python3 scripts/boundary_slack.py --out build/boundary --jobs 2 \
-     --run "top-r12 eco" --rst \
-     --netlist cse_agent=build/cse_agent/results/asap7/cse_agent/eco/6_final.v \
-     --spef cse_agent=build/cse_agent/results/asap7/cse_agent/eco/6_final.spef
+   python3 scripts/boundary_slack.py --build build --jobs 2 --run r20 --rst
 
-Without ``--netlist`` and ``--spef`` it reads each level's layout from
-``build/signoff``, or else the flow's routed base, as the flat timing does. ``--rst`` prints the tables below, and
+It reads the layouts that ``make flatchecks`` reads in the build folder given
+by ``--build``. The partition is its final variant (``eco``), and the top is
+taken from ``build/signoff/sorotin_cse`` once the top's sign-off has run
+there, or else from its final variant (``eco``). ``--netlist LEVEL=PATH`` and
+``--spef LEVEL=PATH`` name other layouts. The sessions go to
+``build/flatchecks/boundary`` unless ``--out`` names another folder. ``--rst``
+prints the tables below and the table of clock arrivals in
+:doc:`Sorotin-CSE integration notes <integration>` (section Clocks), and
 ``--reuse`` prints them again from the sessions already in ``--out`` without
 timing anything. The run below (``top-r12`` eco, the top read from its
 sign-off folder) took about 4 minutes, two sessions at a time.

@@ -13,9 +13,13 @@ What the block does at its ports is specified in
 :doc:`Sorotin-CSE interface <interface>`, how it is built in
 :doc:`Sorotin-CSE specification <spec>`, and what it assumes of the PLL in
 :doc:`Core clock PLL <pll>`. This page lists what the chip must provide around
-it. The block is not signed off yet (see the last section), and every figure
-below names the run that gave it. Run ``top-r8`` feed is the routed top that
-sign-off reads, and ``agent-eco-signoff`` the signed-off partition.
+it. Every figure below names the run that gave it. Run ``r20`` is the
+``make signoff`` of the present layout, at commit 0c88440 on a build begun
+from an empty ``build/``. Its partition, its top's floorplan and its pins are
+final. The clock arrivals, the power, the top's drop and the top's scan
+chains are those of the routed tops of runs ``top-r8`` and ``top-r10``
+(variant feed) until ``r20``'s top is routed. The block is not signed off
+(see the last section).
 
 Clocks
 ------
@@ -134,8 +138,8 @@ restore, abort the command with ``CMD`` = abort.
 Pins
 ----
 
-The pins below are those of run ``top-r8`` feed, placed by the top's
-floorplan script. Coordinates are from the block's lower-left corner.
+The pins below are those of run ``r20``, placed by the top's floorplan
+script. Coordinates are pin centres, from the block's lower-left corner.
 
 .. list-table::
    :header-rows: 1
@@ -163,7 +167,7 @@ floorplan script. Coordinates are from the block's lower-left corner.
      - 288
      - M6
      - 144 over each east partition, on its free reserved M6 tracks (y =
-       6.2 to 99.3 um over ``u_agent7``, 192.5 to 285.6 um over ``u_agent3``)
+       6.2 to 99.4 um over ``u_agent7``, 192.5 to 285.6 um over ``u_agent3``)
    * - East
      - Every other ``axi_*`` port
      - 418
@@ -192,14 +196,14 @@ The PLL sits at the west end of the spine, its lower-left corner at (11.808,
 131.136) um. Its keep-out, from (1.808, 121.136) to (51.832, 171.106) um,
 must hold no standard cell and no metal of any net but the PLL's own on M1 to
 M7. Only a corridor on its east side, from y = 142.808 to 149.440 um and open
-on M4 alone, lets the PLL's own signal nets out. On run ``top-r10`` feed the
-keep-out holds no cell and no other net's metal (see :doc:`Core clock PLL
-<pll>`).
+on M4 alone, lets the PLL's own signal nets out. These are the figures of run
+``r20``'s floorplan. On run ``top-r10`` feed the routed keep-out held no cell
+and no other net's metal (see :doc:`Core clock PLL <pll>`).
 
 The partitions route M1 to M6 and leave every third M6 track free for the
 top's routes over them, except where their own M6 supply straps must cover
-some. In the routed partition, 450 of the 489 reserved tracks (92.0%) are
-free, against the specification's 90% (run ``agent-eco-signoff``). The top
+some. In the routed partition of run ``r20``, 450 of the 489 reserved tracks
+(92.0%) are free, against the specification's 90%. The top
 places the memory port's W data and strobe pins on those free tracks over
 the east partitions.
 
@@ -249,8 +253,12 @@ which includes the ground bounce at the PLL.
      - Run
    * - Partition, ``VDD``
      - 1%
-     - 0.51%
-     - ``agent-eco-signoff``
+     - 0.50%
+     - ``r20``
+   * - Partition, ``VSS``
+     - 1%
+     - 0.69%
+     - ``r20``
    * - Top, ``VDD``
      - 2%
      - 1.57%
@@ -275,15 +283,17 @@ are estimates. No dynamic drop has been analysed.
 Scan and test
 -------------
 
-The block has 36 scan chains with 58,283 flops, all ``SDFH`` scan flops
-stitched by location. Chains 0 to 31 are four in each agent (agent ``n`` owns
-chains ``4n`` to ``4n+3``, of 1,595, 1,595, 1,595 and 1,596 flops), chains 32
-to 34 hold the top's core-domain flops (2,343, 2,343 and 2,344) and chain 35
-its 205 reference-domain flops. Each chain holds flops of one clock root and
-one level only, so no lockup latch is needed. The 31 reset synchronizer flops
-have an asynchronous clear and are on no chain. The project's shift
-simulation passes a pattern through all 36 chains at the block's ports on the
-routed top of run ``top-r8`` feed.
+The block has 36 scan chains of ``SDFH`` scan flops, stitched by location.
+Chains 0 to 31 are four in each agent, and agent ``n`` owns chains ``4n`` to
+``4n+3``. In run ``r20`` these hold 1,603, 1,604, 1,604 and 1,604 flops, 6,415
+in each agent. Chains 32 to 34 hold the top's core-domain flops and chain 35
+its reference-domain flops, 2,343, 2,343, 2,344 and 205 flops in run
+``top-r8`` feed. Each chain holds flops of one clock root and one level only,
+so no lockup latch is needed. The 31 reset synchronizer flops have an
+asynchronous clear and are on no chain. The project's shift simulation passes
+a pattern through the four chains of run ``r20``'s routed partition, and
+through all 36 chains at the block's ports on the routed top of run
+``top-r8`` feed.
 
 While ``test_mode`` is high, both clock roots take ``test_clk``, the PLL is
 bypassed, every reset is held inactive and every clock gate is enabled.
@@ -305,7 +315,8 @@ arrival of ``test_clk`` at the block's registers.
    * - ``scan_out[35:0]`` and the ``core*``, ``axi_*`` and ``reg_*`` outputs
      - strobed 1.0 ns before the next ``test_clk`` edge
 
-The longest chain takes 2,344 shifts for one load, 23.4 us at 100 MHz.
+The longest chain of run ``top-r8`` feed takes 2,344 shifts for one load,
+23.4 us at 100 MHz.
 
 Link rules for the cores
 ------------------------
@@ -397,28 +408,62 @@ top's Liberty is written with no driving cell on ``clk_ref`` and
 ``test_clk``, which would otherwise add about 25 ps to every arc of those
 clocks. The views of the release run are named in the README.
 
+Figures on this page
+--------------------
+
+Each figure above is made from a build folder by the project's scripts, run
+from the project's root. RUN is the run's name, which goes into each table's
+caption.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Figures
+     - Command
+   * - Die, PLL, keep-out, corridor and the pin table
+     - ``TOP_ODB=build/sorotin_cse/results/asap7/sorotin_cse/eco/6_final.odb
+       openroad -python -no_splash -exit scripts/check_top_floorplan.py --rst
+       RUN``
+   * - Mean flop clock arrivals, from ``u_pll/clk_out`` and after
+       ``clk_core_out``
+     - ``python3 scripts/boundary_slack.py --build build --jobs 2 --run RUN
+       --rst``
+   * - Flat skew
+     - ``make flatchecks``, after the top's sign-off
+   * - Power and static drop of both levels
+     - ``python3 scripts/pll_supply_drop.py --build build --rst RUN``, after
+       both levels' sign-off
+   * - Reserved M6 tracks, scan chains
+     - ``make agent-final-check`` and ``make top-final-check``
+   * - Open items
+     - ``build/signoff/verdicts.txt`` and the logs beside it, after ``make
+       signoff``
+
 Not done
 --------
 
-The block is not signed off. These items are open, each with its figure in
-``signoff/pending`` (run ``top-r12``, variant eco):
+The block is not signed off. Of run ``r20``'s steps on the partition, these
+two failed:
 
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
    * - Item
-     - Figure
-   * - Hold in ``func``, ``axi_rlast`` into the read-last register
-     - -0.07 ps at FF (1 endpoint)
-   * - Hold in shift, ``status[3]`` into its synchronizer's first stage
-     - -9.6 ps at SS, -5.3 ps at TT, -7.3 ps at FF
-   * - Flat timing of both levels
-     - Setup -13.3 ps at SS on 36 endpoints behind ``core1_up_valid`` and
-       ``core5_up_valid``; hold as above in shift
+     - Figure, run ``r20``
+   * - Partition sign-off, setup goal of its ECO
+     - Setup slack 10.24 ps at SS against a goal of at least 10.77 ps, the
+       slack of an earlier start. Every other check passed (29 checks). The
+       configuration now takes the slack of ``r20``'s own start, 9.21 ps, as
+       the goal.
+   * - Partition clock skew from its clock pin, against its 40 ps share of
+       the block's 100 ps
+     - 49.3 ps at SS, 33.1 ps at TT and 26.0 ps at FF
 
-Flat skew over all flops of both levels is at most 87.0 ps, within the
-100 ps limit. Slew is met at every pin, and the deck found no DRC marker.
+The partition's floorplan, SLVT and scan checks passed, and its hold slack is
++5.24 ps at FF. The top's sign-off, flat timing, flat skew and PLL supply
+drop of run ``r20`` wait for its routed top.
 
 Capture cycles in test mode are not timed, only the shift is. They see the
 same balanced clock roots, but no capture constraint has been written or
