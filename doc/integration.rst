@@ -16,10 +16,10 @@ What the block does at its ports is specified in
 it. Every figure below names the run that gave it. Run ``r20`` is the
 ``make signoff`` of the present layout, at commit 0c88440 on a build begun
 from an empty ``build/``. Its partition, its top's floorplan and its pins are
-final. The clock arrivals, the power, the top's drop and the top's scan
-chains are those of the routed tops of runs ``top-r8`` and ``top-r10``
-(variant feed) until ``r20``'s top is routed. The block is not signed off
-(see the last section).
+final. Figures marked ``r20`` base come from its routed top before the top's
+ECO. The power, the top's drop and the top's scan chains are still those of
+run ``top-r8`` (variant feed) until ``r20``'s final top is signed off. The
+block is not signed off (see the last section).
 
 Clocks
 ------
@@ -40,39 +40,43 @@ synchronous to that clock, so you must clock these registers from
 The block's port budgets (350 ps for the core links, 500 ps for the memory
 port, each with a minimum of zero) count from the mean clock arrival at the
 block's own port registers, not from the ``clk_core_out`` pin. Balance your
-tree so that your link and port registers are clocked at that mean. In run
-``top-r8`` feed the mean flop arrival from the PLL's output pin is 588.2 to
-593.9 ps at SS in the west partitions (agents 0, 1, 4 and 5) and 620.1 to
-622.1 ps in the east ones (352.8 to 356.5 ps and 378.9 to 380.4 ps at FF), and
-594.8 ps (357.9 ps at FF) over the top's own flops. ``clk_core_out`` leaves
-the core root through one buffer, whose output switches at 364.5 ps at SS and
-225.4 ps at FF (midway between early and late). Your link and port registers
-must therefore be clocked after ``clk_core_out`` by the delays below.
+tree so that your link and port registers are clocked at that mean. On run
+``r20``'s routed top before its ECO (``r20`` base), the mean flop arrival
+from the PLL's output pin is 587.5 to 592.8 ps at SS in the west partitions
+(agents 0, 1, 4 and 5) and 600.7 to 603.6 ps in the east ones (358.2 to
+362.3 ps and 368.8 to 370.7 ps at FF), and 601.8 ps (365.9 ps at FF) over
+the top's own flops. ``clk_core_out`` leaves the core root through one
+buffer, and the clock reaches the ``clk_core_out`` pin at 376.2 ps at SS and
+236.6 ps at FF (midway between early and late). Your link and port registers
+must therefore be clocked after ``clk_core_out`` by the delays below. The
+top's ECO adds hold delay cells and may trim the clock tree, so the figures of
+its layout will replace these.
 
-.. list-table:: Mean flop clock arrival after ``clk_core_out``, run ``top-r8`` feed
+.. list-table:: Mean flop clock arrival after ``clk_core_out``, run ``r20`` base
    :header-rows: 1
 
    * - Registers
      - SS
      - FF
    * - Agents 0, 1, 4 and 5 (columns 0 and 1)
-     - 223.7 to 229.4 ps
-     - 127.4 to 131.1 ps
+     - 211.3 to 216.6 ps
+     - 121.6 to 125.7 ps
    * - Agents 2, 3, 6 and 7 (columns 2 and 3)
-     - 255.6 to 257.6 ps
-     - 153.5 to 155.0 ps
+     - 224.5 to 227.4 ps
+     - 132.2 to 134.2 ps
    * - The top's own flops, which hold the memory port registers
-     - 230.3 ps
-     - 132.5 ps
+     - 225.6 ps
+     - 129.4 ps
 
 If your registers are clocked early by the difference, your outputs change
 inside the hold window of the block's input registers. Because the block's
 outputs may change right at the mean arrival, your input registers must meet
 hold on the wire delay from the block's pins alone.
 
-The east partitions are clocked 10 to 15 ps after the west ones (run
-``top-r10``), so one arrival for all eight core links is only approximate.
-The block's flat skew is 86.9 ps at SS, within its limit of 100 ps.
+The east partitions are clocked 8 to 16 ps after the west ones at SS (6 to
+12 ps at FF, run ``r20`` base), so one arrival for all eight core links is
+only approximate. The block's flat skew on the same layout is 68.5 ps at SS
+and 47.0 ps at FF, within its limit of 100 ps.
 
 ``clk_core_out`` stops low whenever the PLL is unlocked: before the first
 lock, during a relock after a ``PLL_CFG`` write or a ``rst_ref_n`` that
@@ -197,8 +201,8 @@ The PLL sits at the west end of the spine, its lower-left corner at (11.808,
 must hold no standard cell and no metal of any net but the PLL's own on M1 to
 M7. Only a corridor on its east side, from y = 142.808 to 149.440 um and open
 on M4 alone, lets the PLL's own signal nets out. These are the figures of run
-``r20``'s floorplan. On run ``top-r10`` feed the routed keep-out held no cell
-and no other net's metal (see :doc:`Core clock PLL <pll>`).
+``r20``. On its routed top before the ECO (``r20`` base) the keep-out holds
+no cell and no other net's metal (see :doc:`Core clock PLL <pll>`).
 
 The partitions route M1 to M6 and leave every third M6 track free for the
 top's routes over them, except where their own M6 supply straps must cover
@@ -430,7 +434,9 @@ caption.
      - ``python3 scripts/boundary_slack.py --build build --jobs 2 --run RUN
        --rst``
    * - Flat skew
-     - ``make flatchecks``, after the top's sign-off
+     - ``make flatchecks``, after the top's sign-off, or ``python3
+       scripts/flat_skew.py --folder build/flatchecks/boundary`` on the
+       sessions of the clock arrivals
    * - Power and static drop of both levels
      - ``python3 scripts/pll_supply_drop.py --build build --rst RUN``, after
        both levels' sign-off
@@ -463,7 +469,7 @@ two failed:
 
 The partition's floorplan, SLVT and scan checks passed, and its hold slack is
 +5.24 ps at FF. The top's sign-off, flat timing, flat skew and PLL supply
-drop of run ``r20`` wait for its routed top.
+drop of run ``r20`` wait for the top's ECO.
 
 Capture cycles in test mode are not timed, only the shift is. They see the
 same balanced clock roots, but no capture constraint has been written or
