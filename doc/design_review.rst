@@ -146,7 +146,7 @@ made says so.
        cycles.
      - The depth covers the whole credit loop of 11 cycles, including the
        move into the W port register, plus one spare entry, 12 entries in all.
-     - ``workload`` prints ``FIGURE save_cycles`` 8402 against the limit of
+     - ``workload`` prints ``FIGURE save_cycles`` 8386 against the limit of
        8,500. ``stalls`` holds ``wready`` low for 20 cycles mid-burst and
        loses no beat. Murphi pipeline model, planted bug 2.
    * - R11
@@ -302,5 +302,5 @@ made says so.
      - The arbiter registers every count at the east end before use. A count
        one cycle old is safe, because it never decreases during a save.
      - ``workload`` shows that grants still change with no idle cycle
-       (``save_cycles`` 8402). Top sign-off timing and the flat timing script
+       (``save_cycles`` 8386). Top sign-off timing and the flat timing script
        at the top have not run yet.
