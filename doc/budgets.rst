@@ -137,14 +137,15 @@ there, or else from its final variant (``eco``). ``--netlist LEVEL=PATH`` and
 prints the tables below and the table of clock arrivals in
 :doc:`Sorotin-CSE integration notes <integration>` (section Clocks), and
 ``--reuse`` prints them again from the sessions already in ``--out`` without
-timing anything. The run below (``top-r12`` eco, the top read from its
-sign-off folder) took about 4 minutes, two sessions at a time.
+timing anything. The run below (``r20``, with the top's final layout after
+its ECO named by ``--netlist`` and ``--spef``, because the top's sign-off was
+running in its folder) took about 2 minutes, two sessions at a time.
 
-The mean flop clock arrival is 605.0 to 612.7 ps at SS in the west partitions
-(agents 0, 1, 4 and 5) and 622.1 to 624.0 ps in the east ones, and 369.1 to
-373.9 ps against 381.5 to 383.5 ps at FF.
+The mean flop clock arrival is 587.9 to 593.2 ps at SS in the west partitions
+(agents 0, 1, 4 and 5) and 601.2 to 604.2 ps in the east ones, and 358.2 to
+362.3 ps against 368.9 to 370.9 ps at FF.
 
-.. list-table:: Setup slack at SS in ps, run ``top-r12 eco``, mode ``func``
+.. list-table:: Setup slack at SS in ps, run ``r20``, mode ``func``
    :header-rows: 1
 
    * - Ports
@@ -155,28 +156,28 @@ The mean flop clock arrival is 605.0 to 612.7 ps at SS in the west partitions
      - Worst flat pin
    * - ``core_*`` in
      - 2096
-     - -137.2
-     - +113.2
-     - -13.3
-     - ``u_agent5/core_up_valid``
+     - -163.0
+     - +105.8
+     - +12.7
+     - ``u_agent0/core_up_valid``
    * - ``core_*`` out
      - 2120
-     - -24.4
-     - +245.3
-     - +239.8
-     - ``u_agent2/core_restore``
+     - -3.7
+     - +291.8
+     - +311.5
+     - ``u_agent0/core_commit``
    * - ``spine_*`` in
      - 2144
-     - +228.9
-     - -10.0
-     - +338.4
-     - ``u_agent0/spine_restore``
+     - +199.5
+     - -10.6
+     - +297.5
+     - ``u_agent4/spine_quiesce``
    * - ``spine_*`` out
      - 2208
-     - +283.8
-     - +117.1
-     - +459.0
-     - ``u_agent3/spine_error[1]``
+     - +297.7
+     - +134.2
+     - +490.3
+     - ``u_agent7/spine_error[2]``
    * - ``agent_id*`` in
      - 24
      - constant
@@ -185,24 +186,24 @@ The mean flop clock arrival is 605.0 to 612.7 ps at SS in the west partitions
      - --
    * - ``rst_n`` in
      - 8
-     - +261.0
-     - +16.6
-     - +301.7
-     - ``u_agent4/rst_n``
+     - +240.9
+     - +48.7
+     - +311.5
+     - ``u_agent0/rst_n``
    * - ``scan_*`` in
      - 32 (8 constant)
-     - -223.9
-     - +329.5
-     - +112.0
-     - ``u_agent7/scan_in[1]``
+     - -167.8
+     - +346.3
+     - +181.0
+     - ``u_agent3/scan_in[3]``
    * - ``scan_*`` out
      - 32
-     - -110.1
-     - +400.3
-     - +302.1
-     - ``u_agent3/scan_out[0]``
+     - -77.8
+     - +419.6
+     - +372.6
+     - ``u_agent3/scan_out[3]``
 
-.. list-table:: Hold slack at FF in ps, run ``top-r12 eco``, mode ``func``
+.. list-table:: Hold slack at FF in ps, run ``r20``, mode ``func``
    :header-rows: 1
 
    * - Ports
@@ -213,88 +214,84 @@ The mean flop clock arrival is 605.0 to 612.7 ps at SS in the west partitions
      - Worst flat pin
    * - ``core_*`` in
      - 2096
-     - -10.4
-     - +4.7
-     - +6.3
-     - ``u_agent2/core_up_data[226]``
+     - -17.1
+     - +7.6
+     - +13.4
+     - ``u_agent3/core_up_data[29]``
    * - ``core_*`` out
      - 2120
-     - +33.3
-     - +16.2
-     - +50.8
-     - ``u_agent5/core_dn_data[108]``
+     - +31.4
+     - +5.5
+     - +37.7
+     - ``u_agent4/core_dn_data[135]``
    * - ``spine_*`` in
      - 2144
-     - +2.3
-     - +12.9
-     - +25.5
-     - ``u_agent6/spine_bc_data[129]``
+     - +16.8
+     - +11.7
+     - +39.3
+     - ``u_agent7/spine_bc_data[123]``
    * - ``spine_*`` out
      - 2208
-     - -27.9
-     - +20.7
-     - +6.4
-     - ``u_agent1/spine_up_count[4]``
-   * - ``agent_id*`` in
-     - 24
-     - constant
-     - constant
-     - constant
-     - --
-   * - ``rst_n`` in
-     - 8
-     - -13.1
-     - +20.3
-     - +7.3
-     - ``u_agent2/rst_n``
-   * - ``scan_*`` in
-     - 32 (8 constant)
-     - +10.7
+     - -29.0
      - +11.1
-     - +26.8
-     - ``u_agent4/scan_in[0]``
+     - +6.0
+     - ``u_agent1/spine_up_data[167]``
+   * - ``agent_id*`` in
+     - 24
+     - constant
+     - constant
+     - constant
+     - --
+   * - ``rst_n`` in
+     - 8
+     - +7.0
+     - +13.4
+     - +20.9
+     - ``u_agent3/rst_n``
+   * - ``scan_*`` in
+     - 32 (8 constant)
+     - +13.7
+     - +15.2
+     - +32.2
+     - ``u_agent4/scan_in[3]``
    * - ``scan_*`` out
      - 32
-     - +47.3
-     - +33.6
-     - +80.9
-     - ``u_agent4/scan_out[1]``
+     - +48.1
+     - +20.4
+     - +70.1
+     - ``u_agent4/scan_out[2]``
 
-On ``top-r12`` (eco) the flat run meets hold at every boundary pin, after the
-routed ECO's delay cells at the core-link inputs, and misses setup at
-``core_up_valid`` of the west partitions (-13.3 ps at ``u_agent5``): the
-flow's hold repair at global route put two buffers on the top's side of
-those pins. On ``top-r10`` the flat run meets setup at every boundary pin and misses
-hold at core-link inputs of the east partitions (down to -8.7 ps at
-``u_agent2/core_dn_ready``). On ``top-r8`` it had also missed setup at
-``core_up_valid`` into ``u_agent4`` and ``u_agent0`` (-18.5 and -15.0 ps) and
-hold at ``u_agent4/spine_up_count[9]`` (-1.2 ps). The split shows where the
-budgets do not hold (figures of ``top-r8`` unless named):
+On ``r20`` the flat run meets setup and hold at every boundary pin. The
+closest are ``core_up_valid`` into the west partitions for setup (+12.7 ps at
+``u_agent0``) and the spine outputs of the west partitions for hold (+6.0 ps
+at ``u_agent1/spine_up_data[167]``). Before the top's ECO (``r20`` base) the
+flat run missed hold at ``u_agent0/spine_up_data[32]`` by 9.4 ps, which keeps
++17.3 ps after the ECO's delay cells. The split shows where the budgets do not
+hold:
 
 * Core-link inputs. The abutting core's 350 ps are counted at the top's pins,
   but the top adds its port buffers in the rows at the die edge and their wire
   before the partition's pin, and the top's mean clock arrival, to which the
   top's port delay counts, differs from the partition's. Both come out of the
-  partition's 650 ps, which keeps +113.2 ps at the worst pin. For hold, the
-  east partitions are clocked about 26 ps after the west ones at FF, while the
-  core's zero minimum delay counts from the top's mean, so their inputs
-  arrive early by about as much.
-* Spine outputs, hold. The top's capture registers at the spine's east end
-  are clocked later than the west partitions' own flops, so
-  ``spine_up_count`` from ``u_agent4`` arrives early at the arbiter.
-* Spine inputs, setup. The partition's side reads -30.3 ps at
-  ``u_agent7/spine_slot[1]`` although the partition's own sign-off met setup.
+  partition's 650 ps, which keeps +105.8 ps at the worst pin. For hold, the
+  inputs reach the port cells of ``u_agent3`` at FF 17.1 ps before that
+  partition's mean clock arrival (353.8 ps at ``core_up_last`` against
+  370.9 ps), and the partition's side keeps +7.6 ps.
+* Spine outputs, hold. The top's flops are clocked later than those of the
+  west partitions (a mean of 366.7 ps at FF, against 358.2 to 362.3 ps), so
+  ``spine_up_data`` from ``u_agent0`` arrives early at the top's capture
+  registers, by 29.0 ps on the top's side.
+* Spine inputs, setup. The partition's side reads -10.6 ps at
+  ``u_agent7/spine_slot[0]`` although the partition's own sign-off met setup.
   Two things that the partition alone never sees enter its side in the flat
   run: the 5% early derate on the top's part of the capture clock's tree, and
-  the slow edge of the top's long spine net at the partition's port buffer
-  (the net's driver in ``u_seq`` sees 45.9 fF and a slew of 176.6 ps at SS).
-  The flat path keeps +252.7 ps, because the top's side is at least 188.7 ps
+  the slow edge of the top's long spine net at the partition's port buffer.
+  The flat path keeps +334.4 ps, because the top's side is at least 199.5 ps
   inside its budget.
-* Scan ports. The top's side misses by up to 214.3 ps, since the top's scan
+* Scan ports. The top's side misses by up to 167.8 ps, since the top's scan
   pins are on the west edge, up to 450 um from the partitions' scan pins, and
   the top allows only 100 ps outside them. The partition's side leaves enough
-  that the flat paths keep +92.6 ps.
+  that the flat paths keep at least +181.0 ps.
 
-Every flat miss above is also in the flat timing's own figures (setup
--13.3 ps on 36 endpoints in ``func``, run ``top-r12`` eco, recorded in
-``signoff/pending``).
+The flat timing's own figures of run ``r20`` (``make flatchecks``) wait for
+the top's sign-off, whose layout it reads.

@@ -14,12 +14,14 @@ What the block does at its ports is specified in
 :doc:`Sorotin-CSE specification <spec>`, and what it assumes of the PLL in
 :doc:`Core clock PLL <pll>`. This page lists what the chip must provide around
 it. Every figure below names the run that gave it. Run ``r20`` is the
-``make signoff`` of the present layout, at commit 0c88440 on a build begun
-from an empty ``build/``. Its partition, its top's floorplan and its pins are
-final. Figures marked ``r20`` base come from its routed top before the top's
-ECO. The power, the top's drop and the top's scan chains are still those of
-run ``top-r8`` (variant feed) until ``r20``'s final top is signed off. The
-block is not signed off (see the last section).
+``make signoff`` of the present layout. Both levels were built from the RTL
+and scripts of commit 0c88440, and the partition's sign-off was run again at
+c5e4ade, which changes only the setup goal of the partition's ECO. The
+clock, pin, floorplan and boundary figures of ``r20`` come from the top's
+final layout after its ECO (variant ``eco``). The power, the top's drop and
+the top's scan chains are still those of run ``top-r8`` (variant feed), since
+the top's sign-off and scan simulation of ``r20`` had not ended when this
+page was written. The block is not signed off (see the last section).
 
 Clocks
 ------
@@ -41,42 +43,43 @@ The block's port budgets (350 ps for the core links, 500 ps for the memory
 port, each with a minimum of zero) count from the mean clock arrival at the
 block's own port registers, not from the ``clk_core_out`` pin. Balance your
 tree so that your link and port registers are clocked at that mean. On run
-``r20``'s routed top before its ECO (``r20`` base), the mean flop arrival
-from the PLL's output pin is 587.5 to 592.8 ps at SS in the west partitions
-(agents 0, 1, 4 and 5) and 600.7 to 603.6 ps in the east ones (358.2 to
-362.3 ps and 368.8 to 370.7 ps at FF), and 601.8 ps (365.9 ps at FF) over
-the top's own flops. ``clk_core_out`` leaves the core root through one
-buffer, and the clock reaches the ``clk_core_out`` pin at 376.2 ps at SS and
-236.6 ps at FF (midway between early and late). Your link and port registers
-must therefore be clocked after ``clk_core_out`` by the delays below. The
-top's ECO adds hold delay cells and may trim the clock tree, so the figures of
-its layout will replace these.
+``r20``'s final top, the mean flop arrival from the PLL's output pin is 587.9
+to 593.2 ps at SS in the west partitions (agents 0, 1, 4 and 5) and 601.2 to
+604.2 ps in the east ones (358.2 to 362.3 ps and 368.9 to 370.9 ps at FF),
+and 603.6 ps (366.7 ps at FF) over the top's own flops. ``clk_core_out``
+leaves the core root through one buffer, and the clock reaches the
+``clk_core_out`` pin at 376.6 ps at SS and 236.5 ps at FF (midway between
+early and late). Your link and port registers must therefore be clocked after
+``clk_core_out`` by the delays below.
 
-.. list-table:: Mean flop clock arrival after ``clk_core_out``, run ``r20`` base
+.. list-table:: Mean flop clock arrival after ``clk_core_out``, run ``r20``
    :header-rows: 1
 
    * - Registers
      - SS
      - FF
    * - Agents 0, 1, 4 and 5 (columns 0 and 1)
-     - 211.3 to 216.6 ps
+     - 211.2 to 216.5 ps
      - 121.6 to 125.7 ps
    * - Agents 2, 3, 6 and 7 (columns 2 and 3)
-     - 224.5 to 227.4 ps
-     - 132.2 to 134.2 ps
+     - 224.6 to 227.6 ps
+     - 132.3 to 134.3 ps
    * - The top's own flops, which hold the memory port registers
-     - 225.6 ps
-     - 129.4 ps
+     - 227.0 ps
+     - 130.1 ps
 
 If your registers are clocked early by the difference, your outputs change
 inside the hold window of the block's input registers. Because the block's
 outputs may change right at the mean arrival, your input registers must meet
 hold on the wire delay from the block's pins alone.
 
-The east partitions are clocked 8 to 16 ps after the west ones at SS (6 to
-12 ps at FF, run ``r20`` base), so one arrival for all eight core links is
-only approximate. The block's flat skew on the same layout is 68.5 ps at SS
-and 47.0 ps at FF, within its limit of 100 ps.
+The east partitions are clocked 8 to 16 ps after the west ones at SS (7 to
+13 ps at FF, run ``r20``), so one arrival for all eight core links is only
+approximate. The block's flat skew on the same layout is 80.6 ps at SS and
+45.4 ps at FF, within its limit of 100 ps. Before the ECO it was 68.5 ps at
+SS, with the latest flop at 627.4 ps. The ECO buffers the clock gate of
+``u_merge/g_entry[8]``, which sat on a branch net of the tree, and the flops
+behind that gate are now the latest, at 639.9 ps at SS.
 
 ``clk_core_out`` stops low whenever the PLL is unlocked: before the first
 lock, during a relock after a ``PLL_CFG`` write or a ``rst_ref_n`` that
@@ -142,8 +145,9 @@ restore, abort the command with ``CMD`` = abort.
 Pins
 ----
 
-The pins below are those of run ``r20``, placed by the top's floorplan
-script. Coordinates are pin centres, from the block's lower-left corner.
+The pins below are those of run ``r20``'s final top, placed by the top's
+floorplan script. Coordinates are pin centres, from the block's lower-left
+corner.
 
 .. list-table::
    :header-rows: 1
@@ -201,8 +205,8 @@ The PLL sits at the west end of the spine, its lower-left corner at (11.808,
 must hold no standard cell and no metal of any net but the PLL's own on M1 to
 M7. Only a corridor on its east side, from y = 142.808 to 149.440 um and open
 on M4 alone, lets the PLL's own signal nets out. These are the figures of run
-``r20``. On its routed top before the ECO (``r20`` base) the keep-out holds
-no cell and no other net's metal (see :doc:`Core clock PLL <pll>`).
+``r20``. On its final top, after the ECO, the keep-out holds no cell and no
+other net's metal (see :doc:`Core clock PLL <pll>`).
 
 The partitions route M1 to M6 and leave every third M6 track free for the
 top's routes over them, except where their own M6 supply straps must cover
@@ -449,8 +453,13 @@ caption.
 Not done
 --------
 
-The block is not signed off. Of run ``r20``'s steps on the partition, these
-two failed:
+The block is not signed off. The partition's sign-off, run again at c5e4ade
+in its own folder, ends in SIGNOFF PASS with 30 checks passed (setup +10.24 ps
+at SS against the goal of 9.21 ps, hold +5.24 ps at FF). The line of
+``signoff-cse_agent_eco`` in ``build/signoff/verdicts.txt`` still reads
+SIGNOFF FAIL (goals, 10.24 ps against the earlier goal of 10.77 ps), because
+``make signoff`` wrote it before that second run. One of the project's own
+checks on the partition failed:
 
 .. list-table::
    :header-rows: 1
@@ -458,18 +467,16 @@ two failed:
 
    * - Item
      - Figure, run ``r20``
-   * - Partition sign-off, setup goal of its ECO
-     - Setup slack 10.24 ps at SS against a goal of at least 10.77 ps, the
-       slack of an earlier start. Every other check passed (29 checks). The
-       configuration now takes the slack of ``r20``'s own start, 9.21 ps, as
-       the goal.
    * - Partition clock skew from its clock pin, against its 40 ps share of
        the block's 100 ps
      - 49.3 ps at SS, 33.1 ps at TT and 26.0 ps at FF
 
-The partition's floorplan, SLVT and scan checks passed, and its hold slack is
-+5.24 ps at FF. The top's sign-off, flat timing, flat skew and PLL supply
-drop of run ``r20`` wait for the top's ECO.
+The partition's floorplan, SLVT and scan checks passed, and so did the top's
+floorplan and the SLVT share of both levels. The top's sign-off, its scan
+shift simulation, the four-state simulation, flat timing and the PLL supply
+drop of run ``r20`` had not ended when this page was written. The flat skew
+above comes from the sessions of the clock arrivals, not from ``make
+signoff``'s own step.
 
 Capture cycles in test mode are not timed, only the shift is. They see the
 same balanced clock roots, but no capture constraint has been written or
