@@ -293,5 +293,9 @@ hold:
   the top allows only 100 ps outside them. The partition's side leaves enough
   that the flat paths keep at least +181.0 ps.
 
-The flat timing's own figures of run ``r20`` (``make flatchecks``) wait for
-the top's sign-off, whose layout it reads.
+The flat timing's own figures agree. On run ``r20`` it finds no negative
+slack in ``func`` or ``shift`` at SS or FF, with a worst setup slack of
++12.7 ps at SS and a worst hold slack of +4.8 ps at FF in ``func``. The top's
+own sign-off, which times the partitions by their Liberty views, misses setup
+at ``u_agent0/core_up_valid`` by 9.77 ps (see
+:doc:`Sorotin-CSE integration notes <integration>`, section Not done).

@@ -17,11 +17,10 @@ it. Every figure below names the run that gave it. Run ``r20`` is the
 ``make signoff`` of the present layout. Both levels were built from the RTL
 and scripts of commit 0c88440, and the partition's sign-off was run again at
 c5e4ade, which changes only the setup goal of the partition's ECO. The
-clock, pin, floorplan and boundary figures of ``r20`` come from the top's
-final layout after its ECO (variant ``eco``). The power, the top's drop and
-the top's scan chains are still those of run ``top-r8`` (variant feed), since
-the top's sign-off and scan simulation of ``r20`` had not ended when this
-page was written. The block is not signed off (see the last section).
+top's figures come from its final layout after its ECO (variant ``eco``).
+The partition ends in SIGNOFF PASS and the top in SIGNOFF FAIL, on setup
+slack at SS and on its recorded figures, so the block is not signed off (see
+the last section).
 
 Clocks
 ------
@@ -228,8 +227,8 @@ Supplies and bumps
      - Bumps
    * - ``VDD``
      - 0.7 V nominal (0.63 V at the slow corner)
-     - 223.5 mW in all from sign-off's power check, about 320 mA (run
-       ``top-r8`` feed)
+     - 224.3 mW in all from sign-off's power check, about 320 mA (run
+       ``r20``)
      - 54, in a checkerboard with ``VSS`` of 36 um pitch over the whole die
    * - ``VSS``
      - ground
@@ -269,20 +268,20 @@ which includes the ground bounce at the PLL.
      - ``r20``
    * - Top, ``VDD``
      - 2%
-     - 1.57%
-     - ``top-r8`` feed
+     - 1.58%
+     - ``r20``
    * - Top, ``VSS``
      - 2%
      - 1.48%
-     - ``top-r8`` feed
+     - ``r20``
    * - Top, ``VDD_PLL``
      - 2%
      - 0.63%
-     - ``top-r8`` feed
+     - ``r20``
    * - PLL pins, ``VDD_PLL`` drop plus ``VSS`` bounce
      - 2%
      - 1.46%
-     - ``top-r8`` feed, ``scripts/pll_supply_drop.py``
+     - ``r20``, ``scripts/pll_supply_drop.py``
 
 The drop rests on 2 mW for each staging SRAM, which has only a typical model,
 and 3 mW for the PLL, both the specification's assumptions, so these figures
@@ -295,13 +294,13 @@ The block has 36 scan chains of ``SDFH`` scan flops, stitched by location.
 Chains 0 to 31 are four in each agent, and agent ``n`` owns chains ``4n`` to
 ``4n+3``. In run ``r20`` these hold 1,603, 1,604, 1,604 and 1,604 flops, 6,415
 in each agent. Chains 32 to 34 hold the top's core-domain flops and chain 35
-its reference-domain flops, 2,343, 2,343, 2,344 and 205 flops in run
-``top-r8`` feed. Each chain holds flops of one clock root and one level only,
+its reference-domain flops, 2,421, 2,422, 2,422 and 192 flops in run ``r20``.
+Each chain holds flops of one clock root and one level only,
 so no lockup latch is needed. The 31 reset synchronizer flops have an
 asynchronous clear and are on no chain. The project's shift simulation passes
 a pattern through the four chains of run ``r20``'s routed partition, and
-through all 36 chains at the block's ports on the routed top of run
-``top-r8`` feed.
+through all 36 chains (58,777 flops) at the block's ports on ``r20``'s final
+top.
 
 While ``test_mode`` is high, both clock roots take ``test_clk``, the PLL is
 bypassed, every reset is held inactive and every clock gate is enabled.
@@ -323,8 +322,8 @@ arrival of ``test_clk`` at the block's registers.
    * - ``scan_out[35:0]`` and the ``core*``, ``axi_*`` and ``reg_*`` outputs
      - strobed 1.0 ns before the next ``test_clk`` edge
 
-The longest chain of run ``top-r8`` feed takes 2,344 shifts for one load,
-23.4 us at 100 MHz.
+The longest chain of run ``r20`` takes 2,422 shifts for one load, 24.2 us at
+100 MHz.
 
 Link rules for the cores
 ------------------------
@@ -453,30 +452,60 @@ caption.
 Not done
 --------
 
-The block is not signed off. The partition's sign-off, run again at c5e4ade
-in its own folder, ends in SIGNOFF PASS with 30 checks passed (setup +10.24 ps
-at SS against the goal of 9.21 ps, hold +5.24 ps at FF). The line of
-``signoff-cse_agent_eco`` in ``build/signoff/verdicts.txt`` still reads
-SIGNOFF FAIL (goals, 10.24 ps against the earlier goal of 10.77 ps), because
-``make signoff`` wrote it before that second run. One of the project's own
-checks on the partition failed:
+The block is not signed off. Run ``r20``'s verdicts are these:
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 34 14 52
 
-   * - Item
+   * - Step
+     - Verdict
      - Figure, run ``r20``
+   * - Partition sign-off (``cse_agent_eco``)
+     - PASS
+     - SIGNOFF PASS, 30 checks passed, setup +10.24 ps at SS against the goal
+       of 9.21 ps, hold +5.24 ps at FF
+   * - Top sign-off (``sorotin_cse``)
+     - FAIL
+     - 28 checks passed, failed slack and record
    * - Partition clock skew from its clock pin, against its 40 ps share of
        the block's 100 ps
+     - FAIL
      - 49.3 ps at SS, 33.1 ps at TT and 26.0 ps at FF
+   * - Flat timing of both levels
+     - PASS
+     - No negative slack in ``func`` or ``shift`` at SS or FF, worst setup
+       +12.7 ps at SS and hold +4.8 ps at FF
+   * - Flat skew
+     - PASS
+     - 80.6 ps at SS against 100 ps
+   * - PLL supply drop
+     - PASS
+     - 1.46% against 2%
+   * - Scan shift simulation
+     - PASS
+     - Partition 4 chains, 6,415 flops; top 36 chains, 58,777 flops
+   * - Floorplan checks, SLVT share, four-state simulation
+     - PASS
+     - Partition and top floorplan, SLVT of the partition and of both levels
 
-The partition's floorplan, SLVT and scan checks passed, and so did the top's
-floorplan and the SLVT share of both levels. The top's sign-off, its scan
-shift simulation, the four-state simulation, flat timing and the PLL supply
-drop of run ``r20`` had not ended when this page was written. The flat skew
-above comes from the sessions of the clock arrivals, not from ``make
-signoff``'s own step.
+The partition's line in ``build/signoff/verdicts.txt`` reads SIGNOFF FAIL
+(goals, 10.24 ps against the earlier goal of 10.77 ps), because ``make
+signoff`` wrote it before the partition's sign-off was run again at c5e4ade
+with the goal of 9.21 ps. That second run, in the same folder, ended in
+SIGNOFF PASS.
+
+The top's sign-off times the partitions by their Liberty views, not flat.
+Its slack check misses setup in ``func`` at SS by 9.77 ps, from
+``core0_up_valid`` to ``u_agent0/core_up_valid``, on 4 of 19,226 endpoints
+(27.3 ps in all). The flat timing meets that path (+12.7 ps). Its record
+check finds four figures off their recorded values: cell area 6,262.1 um2
+(recorded 5,942.9), synthesized cells 21,239 (20,329), timed endpoints
+43,618 (42,730) and excepted endpoints 200 (196).
+
+The open item in ``signoff/pending`` is the partition's clock skew
+(``agent_clock_skew``). The top's slack and record misses of run ``r20`` are
+not yet listed there.
 
 Capture cycles in test mode are not timed, only the shift is. They see the
 same balanced clock roots, but no capture constraint has been written or
