@@ -503,9 +503,9 @@ check finds four figures off their recorded values: cell area 6,262.1 um2
 (recorded 5,942.9), synthesized cells 21,239 (20,329), timed endpoints
 43,618 (42,730) and excepted endpoints 200 (196).
 
-The open item in ``signoff/pending`` is the partition's clock skew
-(``agent_clock_skew``). The top's slack and record misses of run ``r20`` are
-not yet listed there.
+``signoff/pending`` lists each of these misses with its figure: the
+partition's clock skew (``agent_clock_skew``), the top's setup at SS and its
+record figures.
 
 Capture cycles in test mode are not timed, only the shift is. They see the
 same balanced clock roots, but no capture constraint has been written or

@@ -41,3 +41,4 @@ r16-make3,312c8d9,sorotin_cse,signoff eco,+18.1,0,+4.0,0,0,145066,,make signoff 
 r17,7edcbed,sorotin_cse,eco route (stopped),+12.7,0,+4.8,0,1,145066,,make signoff NUM_CORES=8 from an empty build: partition byte for byte as r15 and SIGNOFF PASS 30 checks; top left r15's path at the tapcell hook (cells fixed in database-handle order); 2489 delay cells at global route; base route and ECO rounds 1 and 2 each ended with 1 M3 spacing violation beside the PLL keep-out (u_merge/_00255_); ECO 758 + 68 cells; flat timing after round 2 (ECO read) hold +4.8 FF setup +12.7 SS; top floorplan and SLVT 15.17% PASS; stopped during the top sign-off (no top verdict)
 r18,82c6fd7,sorotin_cse,signoff eco,+11.0,0,+4.6,0,0,145066,,make signoff NUM_CORES=8 AGENT_CORES=8 TOP_CORES=13 from an empty build: partition byte for byte as r15/r17 and SIGNOFF PASS 30 checks; top keep-out obstruction edges off the via-pad bands; base route and both ECO rounds 0 router violations; ECO 134 + 38 cells in 82.6 min; top SIGNOFF FAIL on clocks only (clock-pin slew 88.5 ps at TT on 4 registers hung on branch nets of gated trees; limit 60); flat timing PASS (setup +11.0 SS; hold +5.3/+4.6 FF); flat skew 67.8 ps; scan 13.3 min PASS; MAKE SIGNOFF FAIL 1 of 18 steps; 4 h 28 min
 r19,6566db6,sorotin_cse,signoff eco,+12.4,0,+5.3,0,0,145066,,make signoff NUM_CORES=8 AGENT_CORES=8 TOP_CORES=13 on r18's kept build moved to 6566db6 (only the top ECO and after redone): 6 registers on branch nets of the clock tree buffered in round 1; rounds of 134 + 6 and 92 cells; 0 router violations; partition SIGNOFF PASS 30 checks; top SIGNOFF PASS 30 checks (clock-pin slew 32.4 ps); flat timing PASS (setup +12.4 SS; hold +5.3 FF); flat skew 70.3 ps; MAKE SIGNOFF PASS 18 steps
+r20,0c88440,sorotin_cse,signoff eco,-9.8,-27.3,+4.8,0,0,145066,251686,make signoff NUM_CORES=13 AGENT_CORES=13 TOP_CORES=13 on one build begun empty at bb7ebfe; partition ECO at 881c243 (DRT-1231 retry routed the whole partition); top from synthesis at 0c88440; partition SIGNOFF PASS 30 checks at c5e4ade (setup +10.24 SS; hold +5.24 FF); own skew 49.3 ps FAIL (share 40); top 0 router violations; ECO 276 + 389 cells; top SIGNOFF FAIL on slack (setup -9.8 ps SS on core_up_valid of agents 0 1 4 5 by the partition view) and record; flat timing PASS (setup +12.7 SS; hold +4.8 FF); flat skew 80.6 ps; scan 36 chains 58777 flops PASS; four-state and PLL drop PASS

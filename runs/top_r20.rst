@@ -77,3 +77,96 @@ reference side took that word as soon as the core reset's view rose. Commit
 0c88440 holds the reference side at the reset word until ``core_ready_ref``
 (the synchronized release of the core reset); gate simulation then passed 24
 of 24 on the same netlists.
+
+Top
+---
+
+The top was built from synthesis at 0c88440 in 155.6 minutes
+(``build-sorotin_cse``, 9,334 s). Its base route ended with 0 violations
+(34 minutes, 17,605 violations after the first iteration). At global route
+the flat timing read -55.6 ps of setup at SS on ``scan_in[15]`` into
+``u_agent3``'s packer, an estimate, as on ``r13`` and ``r14``; the extracted
+base met it (+11.9 ps). The global-route stage placed delay cells at 1,904
+pins.
+
+The routed ECO found the base's flat setup (+11.9 ps) and skew (68.5 ps at
+SS) within their aims, so the clock trim swapped nothing. Round 1 buffered the
+two clock gates that the tree builder had left on branch nets
+(``u_merge/g_entry[8]`` and ``[4]``) and placed 274 delay cells; round 2
+placed 389. Each round routed the whole top again to 0 violations (30.4 and
+32.1 minutes at 13 threads).
+
+Flat timing of each round's extraction, as the ECO read it (worst, ps):
+
+=======  ======  ======  ======  ========  ========
+Mode     Corner  Check   Base    Round 1   Round 2
+=======  ======  ======  ======  ========  ========
+func     FF      hold    -9.4    -11.1     +4.8
+func     SS      setup   +11.9   +11.4     +12.7
+func     SS      hold    -4.9    -12.6     +13.8
+shift    FF      hold    -10.2   -11.1     +4.8
+shift    SS      hold    -11.0   -12.6     +13.8
+=======  ======  ======  ======  ========  ========
+
+Verdicts
+--------
+
+The make ended at 09:47 in ``make: *** [Makefile:247: signoff] Error 1``.
+Its verdicts (``build/signoff/verdicts.txt``), with the partition's
+sign-off as make wrote it at 0c88440::
+
+   floorplan-cse_agent    PASS      7 s  FLOORPLAN CHECK PASS
+   slvt-cse_agent         PASS      0 s  SLVT_SHARE PASS
+   skew-cse_agent         FAIL     67 s  CLOCK SKEW FAIL (1 problems)
+   scan-cse_agent         PASS     57 s  SCAN SHIFT PASS: 4 chains, 6415 flops, pattern of 1860 bits through each, 0.9 min
+   signoff-cse_agent_eco  FAIL    487 s  SIGNOFF FAIL cse_agent_eco (not signed off): 29 passed; failed: goals; not applicable: antenna, rebuilt, levels, faults
+   build-sorotin_cse      PASS   9334 s  stamps: sorotin_cse: stamped base/synth, ..., base/final, eco/eco (command ended with 0)
+   views-sorotin_cse      PASS    176 s  stamps: sorotin_cse: stamped base/synth, ..., eco/eco, views (command ended with 0)
+   floorplan-sorotin_cse  PASS      8 s  FLOORPLAN PASS
+   slvt-both-levels       PASS      0 s  SLVT_SHARE PASS
+   scan-sorotin_cse       PASS    881 s  SCAN SHIFT PASS: 36 chains, 58777 flops, pattern of 2678 bits through each, 14.7 min
+   four-state             PASS      0 s  XCHECK PASS
+   signoff-sorotin_cse    FAIL   1232 s  SIGNOFF FAIL sorotin_cse (not signed off): 28 passed; failed: slack, record; not applicable: frozen, antenna, rebuilt, faults
+   flat-timing            PASS    243 s  FLAT TIMING PASS: sorotin_cse, no negative slack in func shift at slow fast
+   flat-skew              PASS      1 s  FLAT SKEW PASS: sorotin_cse, clk_core skew at most 80.6 ps against 100 ps
+   pll-supply-drop        PASS      0 s  PLL SUPPLY DROP PASS: 1.46% at most 2%
+
+The partition's sign-off, run again at c5e4ade into the same folder before
+the top's sign-off read it: ``SIGNOFF PASS cse_agent_eco: 30 passed``
+(setup +10.24 ps at SS, hold +5.24 ps at FF, power 25.48 mW). The top's
+levels check passed on it.
+
+The top's sign-off failed two checks::
+
+   FAIL  slack        35 of 36 items passed, 86 s
+           fail setup/func/SS: -0.009769 ns (at least 0), core0_up_valid to u_agent0/core_up_valid; 4 of 19226 endpoints miss, by 0.02726 ns in all
+   FAIL  record       13 of 17 items passed, 0 s
+           fail cell_area_um2: 6262.1, recorded as 5942.9 (within 119)
+           fail excepted_endpoints: 200, recorded as 196 (within 0.02)
+           fail synth_cells: 21239, recorded as 20329 (within 407)
+           fail timed_endpoints: 43618, recorded as 42730 (within 855)
+
+The four endpoints are ``core_up_valid`` of agents 0, 1, 4 and 5 (-9.8 to
+-4.2 ps). The partition's Liberty view gives that pin a setup time of
+290.5 ps, since the partition ECO put chains of 3 and 4 hold delay cells on
+the new ``u_ingress/taken_*`` registers, which take the ports' 50 ps hold
+margin. Flat timing of both levels reads these paths inside the margin
+(worst setup +12.7 ps at SS). The record check's figures moved with the RTL;
+``runs/signoff.csv`` is renewed only from a signed-off run. Every other check
+passed, hold +4.8 ps at FF among them (``hold_slack_ns`` 0.004768), clocks 13
+of 13, mutants, gate simulation, DRC, LVS, IR and power (224.3 mW).
+
+Flat timing (worst, ps): setup +12.7 at SS and +207.6 at FF in ``func``;
+hold +4.8 at FF and +13.8 at SS in both modes. Flat skew over 58,642 flops
+from ``u_pll/clk_out``: 80.6 ps at SS (``r19``: 70.3). SLVT share 17.48% of
+251,686 standard cells.
+
+What follows
+------------
+
+- The top's setup at ``core_up_valid`` by the partition's view: give the
+  ``taken_*`` registers' hold a shorter chain, or take their hold need from
+  flat timing, and rebuild the partition and the top.
+- The partition's skew over its flops (49.3 ps at SS against 40).
+- Renew ``runs/signoff.csv`` from the first run that signs off.
+- One ``make signoff`` from an empty ``build/`` at one commit.

@@ -9,84 +9,69 @@ order that its remap table gives. It is built in ASAP7 at 1.0 GHz from its own
 PLL, as eight copies of one hardened save agent (`cse_agent`, four 256x64
 staging SRAMs each) around a top-level spine (`sorotin_cse`).
 
-![Sorotin-CSE routed top (run r19, variant eco), signal metals M2 to M7: eight save agent partitions, the PLL at the west end of the spine](doc/images/sorotin_cse_route.png)
+![Sorotin-CSE routed top (run r20, variant eco), signal metals M2 to M7: eight save agent partitions, the PLL at the west end of the spine](doc/images/sorotin_cse_route.png)
 
-Both levels end in SIGNOFF PASS on run `r19` (`runs/top_r19.rst`), and
-its `make signoff` ended in MAKE SIGNOFF PASS, 18 steps; every figure
-below marked `r19` comes from it. Its layout is `r18`'s build from an
-empty `build/` at commit 82c6fd7 up to the top's routed base, with the
-top's ECO and everything after it redone at commit 6566db6, which changes
-only the top's ECO script among the build's inputs (the content stamps
-kept the rest). `signoff run --release` at 6566db6 ended in SIGNOFF PASS
-on both levels (30 checks each). The layout is therefore signed off, but
-not yet one commit's build from an empty `build/`. The earlier signed-off layout, `r16` (`runs/top_r16.rst`), was
-also built across commits.
+Run `r20` (`runs/top_r20.rst`) lays out the RTL of commit 0c88440:
+STATUS crosses to `clk_ref` as one held word on a toggle handshake, the
+memory port's address and write-length queues have 8 entries, and each save
+agent checks every up-link line in the cycle after it is taken.
+The partition ends in SIGNOFF PASS (30 checks) and the project's flat
+timing, flat skew (80.6 ps at SS), scan, four-state and PLL supply checks
+pass, but the top's sign-off ends in SIGNOFF FAIL on two checks: setup at SS
+on `core_up_valid` of four partitions by the partition's Liberty view (-9.8
+ps on 4 endpoints, where flat timing reads +12.7 ps), and the record of cell
+area, synthesis cells, timed and excepted endpoints, which moved with the RTL. The
+partition's own skew check fails too (49.3 ps at SS against 40). The block
+is therefore not signed off; `signoff/pending` lists each miss.
+Its build folder was begun empty at bb7ebfe and carried through 881c243
+(the partition ECO's retry after DRT-1231) and 0c88440 (the STATUS capture
+held until the core reset is released), so the layout is not one commit's
+build from an empty `build/`: by the content stamps, the partition's stages
+up to its routed base have the same inputs at all of these commits, its ECO
+is 881c243's, and the top is 0c88440's from synthesis on. Every figure below
+marked `r20` comes from it.
 
-Run `r17` (`runs/top_r17.rst`), the first `make signoff` from an empty
-`build/` (at 7edcbed), rebuilt the partition byte for byte, but its top
-left `r15`'s layout at the tapcell hook, which fixed cells in an order
-taken from database handles, and its routes kept one M3 spacing violation
-beside the PLL keep-out. Run `r18` (`runs/top_r18.rst`) is `make signoff
-NUM_CORES=8 AGENT_CORES=8 TOP_CORES=13` from an empty `build/` at commit
-82c6fd7, which fixes both (the hook's name order, efdd5f7; the keep-out's
-obstruction edges moved off the tracks whose via pads would break
-spacing, 82c6fd7) and gives the top's flow 13 threads. It took 4 hours
-28 minutes. The partition came out byte for byte as on `r15` and `r17`
-and signed off (SIGNOFF PASS, 30 checks). The top routed to 0 router
-violations in its base and both ECO rounds, and every own check passed
-(flat timing setup +11.0 ps at SS, hold +4.6 ps at FF; flat skew 67.8 ps
-at SS), but its sign-off ended in SIGNOFF FAIL on one check, clocks: four
-registers that the tree builder hung on branch nets of gated clock trees
-read 68 to 88.5 ps of clock-pin slew at TT, against 60. Commit 6566db6
-buffers every register on such a net in the top's ECO; run `r19` redid
-the top's ECO and all after it on `r18`'s kept build at that commit and
-signed off at both levels (worst clock-pin slew 32.4 ps).
+The previous layout, `r19` (`runs/top_r19.rst`), signed off at both levels
+on the RTL before these mends.
 
-The top's routed ECO now routes the whole top again in each round from the
+The top's routed ECO routes the whole top again in each round from the
 global router's guides, as the base variant is routed (commit 2475c6f,
-`runs/top_r16.rst`): the incremental detailed route had stopped on DRT-1231
-or stalled on every run before. On `r19` two rounds placed 140 and 92
-cells, each routed to 0 violations in about 29 minutes at 13 threads.
-
-Since `r14`, the partition ECO gives the short paths from `core_up_valid`
-their hold delay inside the partition and ends in threshold-voltage swaps
-(commits bc407c0 and 4b97c1a, `runs/agent_up_valid_hold.rst`). Commits
-e95b575 and c359fd8 route the partition H-tree straight on M4 and M5 from
-the first global route under a double-spacing rule and let the routed ECO
-trim the partitions' clock by threshold-voltage swaps
-(`runs/top_htree_route.rst`); on `r15` and `r16` the trim found setup and
-skew within its aims and swapped nothing. Commit b15bfb1 mends the ECO's
-parasitics after a trim (EST-0104). RTL is frozen at commit 9b8bdb1; since
-then only constraints, flow scripts, the bench and the sign-off
-configuration have changed.
+`runs/top_r16.rst`). The partition ECO gives the short paths from
+`core_up_valid` their hold delay inside the partition and ends in
+threshold-voltage swaps (`runs/agent_up_valid_hold.rst`); when its
+incremental route stops on a pin without access (DRT-1231), it routes that
+pin's cell afresh and runs again, which on `r20` routed the whole partition
+again. The partition H-tree is routed straight on M4 and M5 under a
+double-spacing rule, and the routed ECO trims the partitions' clock by
+threshold-voltage swaps (`runs/top_htree_route.rst`).
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, partition | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV; hold at FF | setup +11.357 ps at SS; hold +5.156 ps at FF; SIGNOFF PASS | `r19` (built by `r18`, as on `r15`) |
-| Clock, top | as above | setup +12.4 / +118.8 / +173.5 ps at SS / TT / FF; hold +19.2 / +10.2 / +5.3 ps in both modes; TNS 0; SIGNOFF PASS | `r19` eco, sign-off |
-| Flat timing, both levels | as above | setup +12.4 ps at SS func; hold +5.3 ps at FF and +14.6 ps at SS, both modes | `r19` eco, `scripts/flat_timing.py` |
-| Skew over all flops, from `u_pll/clk_out` | at most 100 ps | 70.3 ps at SS, 54.5 ps at FF (`r16`: 57.7 ps at SS) | `r19` eco, `scripts/flat_skew.py` |
-| Save time, 32 KB a core, port always ready | at most 8,500 cycles | 8,402 cycles | bench `workload` |
+| Clock, partition | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV; hold at FF | setup +10.24 ps at SS; hold +5.24 ps at FF; SIGNOFF PASS (30 checks, at c5e4ade) | `r20` |
+| Clock, top | as above | setup -9.8 ps at SS on 4 endpoints (`core_up_valid` into four partitions, by the partition's view); hold +4.8 ps at FF; SIGNOFF FAIL (slack, record) | `r20` eco, sign-off |
+| Flat timing, both levels | as above | setup +12.7 ps at SS func; hold +4.8 ps at FF and +13.8 ps at SS, both modes | `r20` eco, `scripts/flat_timing.py` |
+| Skew over all flops, from `u_pll/clk_out` | at most 100 ps | 80.6 ps at SS (`r19`: 70.3 ps); partition alone 49.3 ps at SS against its 40 ps share | `r20` eco, `scripts/flat_skew.py`, `scripts/agent_clock_skew.py` |
+| Save time, 32 KB a core, port always ready | at most 8,500 cycles | 8,386 cycles, no idle W cycle between the first and last data beat | bench `workload` |
 | All-core acknowledge to commit | at most 8 cycles | 5 cycles | bench, every run |
-| Cells | about 191,000 | 26,844 per routed partition (x 8), 255,102 standard cells in all | `r19` eco |
+| Cells | about 191,000 | 27,717 per routed partition (x 8), 251,686 standard cells in all | `r20` eco |
 | `WARP_ENTRIES` | 32 to 64, nearest 22,000 cells per agent | 64 (16,948 cells at synthesis) | `agent-w64-gp` |
 | Partition utilization | 52% at the start | 51.9% entering placement | `agent-w64-gp` |
 | Die | outline at RTL freeze, a goal | 496.8 x 292.0 um = 145,066 um2; partition 115.776 x 93.984 um | goals pass, `top-r12` |
 | Channels between partitions | at most 12 um | 10.08 um | `top-r12` |
 | Reserved M6 tracks free | at least 90% | 92.0% (450 of 489) in the routed partition | `agent-r12` |
-| SLVT share | at most 35% of cells | 15.25% of 255,102 cells (both levels); partition 16.15% | `r19` eco |
+| SLVT share | at most 35% of cells | 17.48% of 251,686 cells (both levels); partition 19.05% | `r20` eco |
 | Static IR drop | 1% partition, 2% top, 2% `VDD_PLL` | partition 0.51%; top 1.57%; PLL drop plus bounce 1.46% | `r19` eco |
-| Power | | 223.7 mW (partitions 25.5 mW each) | `r19` eco |
+| Power | | 224.3 mW (partitions 25.5 mW each) | `r20` eco |
 | PLL keep-out clean | no cell, no foreign wire on M1 to M7 | clean; signals on M2 to M7 only; obstruction edges clear of the via-pad bands | `scripts/check_top_floorplan.py`, `r19` eco |
 | DRC | no class of error beyond a stock block's | 0 violations in the windows that the deck ran | `r19` eco |
 | Slew | Liberty's 320 ps; clock pins 60 ps at TT | met at every pin and corner (electrical, 13 of 13); clock pins at most 32.4 ps at TT | `r19` eco |
-| Router violations | none | 0 on the partition and the top, in the base route and both ECO rounds | `r18`, `r19` |
+| Router violations | none | 0 on the partition and the top, in the base route and both ECO rounds | `r20` |
 | No unknown control output after reset | none | none in 400 core cycles | `scripts/xcheck.py`, `r19` |
-| Coverage | 90% lines and branches | 97.5% lines, 97.7% branches at the top; passes at both levels | `r16` |
-| Mutants | 26 of 30, 14 of 20 in control | top 26 and 18; partition 26 and 18 | `r16` |
-| Scan | every chain shifts | 36 chains, 58,283 flops, through the top's ports on the routed netlists | `scripts/scan_shift_sim.py`, `r19` eco (13.3 minutes) |
+| Coverage | 90% lines and branches | passes at both levels (3 of 3 items each) | `r20`, and CI at c5e4ade |
+| Mutants | 26 of 30, 14 of 20 in control | top 26 and 18; partition 27 and 19 | `r20` sign-off |
+| Scan | every chain shifts | 36 chains, 58,777 flops, through the top's ports on the routed netlists | `scripts/scan_shift_sim.py`, `r20` eco (14.7 minutes) |
 
 ## Building
 
@@ -137,40 +122,56 @@ are one extraction under three names.
 
 ## Status
 
-Closed: specification and interface, design review table, Murphi models, RTL
-of both levels (frozen), testbench and reference model, constraints by mode,
-PLL views and their page, the partition to GDS with its ECO, views and its
-own signed-off configuration, and at the top in `r19`: the partition H-tree
-routed as drawn with flat skew of 70.3 ps at SS, the routed hold ECO with 0
-router violations, setup and hold at every corner and mode at sign-off and
-in flat timing, routing, DRC, LVS, IR and power at sign-off, the top's
-floorplan and keep-out check (signals on M2 to M7 only), slew at every pin,
-the SLVT share, the scan shift, the four-state check, the partition budgets
-with their flat split, the integration notes, the hand-off views with
-resolved SDCs, and the content stamps. Both levels end in SIGNOFF PASS, and
-`signoff/pending` is empty.
+Closed: specification and interface, design review table, Murphi models,
+RTL of both levels, testbench and reference model, the STATUS crossing test,
+constraints by mode, PLL views and their page, and on `r20` the partition to
+GDS with its ECO and views and its signed-off configuration (SIGNOFF PASS,
+30 checks, at c5e4ade). The top of `r20` routes with 0 router
+violations in its base and both ECO rounds and passes every sign-off check
+but slack and record (28 passed), with flat timing, flat skew, scan,
+four-state and PLL supply drop passing.
 
 Open:
 
-- a build from an empty `build/` at one commit, signed off at both
-  levels. `r18`, from an empty `build/` at 82c6fd7, failed only the top's
-  clock-pin slew (`runs/top_r18.rst`); `r19` signed off with the fix
-  (6566db6) on `r18`'s kept build, so its layout spans two commits
-  (`runs/top_r19.rst`). A make from empty at one commit takes about 4.5
-  hours at 8 and 13 threads;
+- the partition's clock skew over its flops, 48.1 ps at SS on its base and
+  49.3 ps after its ECO against its 40 ps share of the block's 100 ps
+  (`scripts/agent_clock_skew.py`, key `agent_clock_skew` in
+  `signoff/pending`). The latest flops hang on the gated tree of snapshot
+  line 7, whose first leaf buffer lies 45 um from its clock gate; no fix has
+  been tried;
+- a build from an empty `build/` at one commit, signed off at both levels.
+  `r20`'s build folder spans bb7ebfe, 881c243 and 0c88440, and the
+  partition's sign-off was run again at c5e4ade for its new setup goal
+  (`runs/top_r20.rst`);
+- the top's setup at SS on `core_up_valid` of agents 0, 1, 4 and 5 by the
+  partition's Liberty view, -9.8 ps at worst: the partition ECO's hold
+  chains on the new `u_ingress/taken_*` registers raise that pin's setup time
+  to 290.5 ps (key `sorotin_cse:slack:setup/func/SS`);
+- the top's record figures (cell area 6,262.1 um2, synthesis cells 21,239,
+  timed endpoints 43,618, excepted endpoints 200), to be renewed from a run
+  that signs off;
 - the routed ECO's route of the whole top costs about 30 minutes a round at
-  13 threads (`r18`), where an incremental route that ended clean would
-  cost less; the incremental route (`ECO_REROUTE=changed`) stays in the
-  script, unused, since it never ended clean on this top
-  (`runs/top_r16.rst`).
+  13 threads, where an incremental route that ended clean would cost less;
+  the incremental route (`ECO_REROUTE=changed`) stays in the script, unused,
+  since it never ended clean on this top (`runs/top_r16.rst`).
 
 Weaknesses, listed:
 
-- a rebuild of the top from one commit did not give the same layout up to
-  commit efdd5f7 (the tapcell hook's order). The partition's build came out
-  byte for byte the same on `r15`, `r17` and `r18`. The top's build at
-  82c6fd7 ran once (`r18`); no two runs of it from the same floorplan have
-  been compared;
+- the bench dates an abort's failure point from `quiesce` falling at core
+  0, not from the cycle in which the core domain accepts the abort, so the
+  stop bounds after an abort are checked a few cycles looser than the
+  interface states them. The 6-cycle bound on `quiesce` falling is checked
+  only in the errors run's order error behind full banks;
+- the STATUS crossing test drives `cse_regs` alone with a model of the
+  sequencer, gives every bit its own delay of 0.05 to 0.95 ns and gives the
+  toggle and its acknowledge none; a flop that samples inside its setup
+  window resolves the same way every time, and no reset falls in mid-traffic;
+- the partition ECO's retry after DRT-1231 routes the whole partition again,
+  because the failed route leaves the database without its wires; on `r20`
+  that took 17 minutes and ended with 0 violations;
+- the partition's build came out byte for byte the same on `r15`, `r17` and
+  `r18`; the top's build at a given commit has run once, so no two runs of
+  it from the same floorplan have been compared;
 - the PLL keep-out's obstruction edges are placed by the rule that the
   top's floorplan check applies (a track beyond an edge either can't carry
   a wire there or clears every via's pad), which covers vias on the tracks
