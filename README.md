@@ -62,13 +62,13 @@ threshold-voltage swaps (`runs/top_htree_route.rst`).
 | Channels between partitions | at most 12 um | 10.08 um | `top-r12` |
 | Reserved M6 tracks free | at least 90% | 92.0% (450 of 489) in the routed partition | `agent-r12` |
 | SLVT share | at most 35% of cells | 17.48% of 251,686 cells (both levels); partition 19.05% | `r20` eco |
-| Static IR drop | 1% partition, 2% top, 2% `VDD_PLL` | partition 0.51%; top 1.57%; PLL drop plus bounce 1.46% | `r19` eco |
+| Static IR drop | 1% partition, 2% top, 2% `VDD_PLL` | partition 0.50% (VDD), 0.69% (VSS); top 1.58%; PLL drop plus bounce 1.46% | `r20` eco |
 | Power | | 224.3 mW (partitions 25.5 mW each) | `r20` eco |
-| PLL keep-out clean | no cell, no foreign wire on M1 to M7 | clean; signals on M2 to M7 only; obstruction edges clear of the via-pad bands | `scripts/check_top_floorplan.py`, `r19` eco |
-| DRC | no class of error beyond a stock block's | 0 violations in the windows that the deck ran | `r19` eco |
-| Slew | Liberty's 320 ps; clock pins 60 ps at TT | met at every pin and corner (electrical, 13 of 13); clock pins at most 32.4 ps at TT | `r19` eco |
+| PLL keep-out clean | no cell, no foreign wire on M1 to M7 | clean; signals on M2 to M7 only; obstruction edges clear of the via-pad bands | `scripts/check_top_floorplan.py`, `r20` eco |
+| DRC | no class of error beyond a stock block's | 0 violations in the windows that the deck ran | `r20` eco, both levels |
+| Slew | Liberty's 320 ps; clock pins 60 ps at TT | met at every pin and corner (electrical, 13 of 13); clock pins within 60 ps (clocks, 13 of 13) | `r20` eco |
 | Router violations | none | 0 on the partition and the top, in the base route and both ECO rounds | `r20` |
-| No unknown control output after reset | none | none in 400 core cycles | `scripts/xcheck.py`, `r19` |
+| No unknown control output after reset | none | none in 400 core cycles | `scripts/xcheck.py`, `r20` |
 | Coverage | 90% lines and branches | passes at both levels (3 of 3 items each) | `r20`, and CI at c5e4ade |
 | Mutants | 26 of 30, 14 of 20 in control | top 26 and 18; partition 27 and 19 | `r20` sign-off |
 | Scan | every chain shifts | 36 chains, 58,777 flops, through the top's ports on the routed netlists | `scripts/scan_shift_sim.py`, `r20` eco (14.7 minutes) |
